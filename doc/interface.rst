@@ -303,18 +303,21 @@ negative. A pixel is flagged when it is singular, or when ``amp`` exceeds
 7.5 Exponent range
 ------------------
 
-The exponents that each result can take are listed below. They follow from
-32-bit inputs and the normalized operands.
+The exponents that each result can take are listed below. Every result is
+an integer on a fixed grid (s on 1, G on 4, n on 4, det on 16, amp on 16,
+dsq on 256), which sets the least exponent, and the greatest follows from
+``|S| <= 2^31`` and ``|G| <= 2^33``. Every bound can be reached from the
+ports.
 
 ======= ==============
 Result  Exponent range
 ======= ==============
 s1, s2  -7 to 9
 G       -6 to 10
-det     -19 to 29
-n1, n2  -20 to 28
-amp     -47 to 57
-dsq     -45 to 59
+det     -5 to 26
+n1, n2  -6 to 26
+amp     -5 to 59
+dsq     -3 to 60
 ======= ==============
 
 8 Records
