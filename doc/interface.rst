@@ -25,8 +25,9 @@ and 7.
 =======
 
 The ports are listed below by interface. Directions are seen from the
-channel. Every data output is driven from a flip-flop, through at most one
-AND gate with a reset-gating flip-flop.
+channel. Every data output is driven from a flip-flop. The stream handshake
+outputs pass through one AND gate with the two reset-gating flip-flops of
+section 3.2.
 
 =============== ========= ===== ==========================================
 Port            Direction Width Function
@@ -128,7 +129,8 @@ states where the old handshake has not yet returned to idle.
 -------------------------
 
 The minimum lengths below cover the synchronizers, the control reset and
-the fabric-side copy of ``rst_n`` in functional mode.
+the fabric-side copy of ``rst_n`` in functional mode. A reset must be low
+for the longer of the two times given for it.
 
 ========== ================================================= =========
 Reset      Minimum low time                                  func
@@ -354,19 +356,19 @@ whole channel stalls. The stall never loses or repeats a pixel. It holds
 All registers are 32 bits wide and are reached by word accesses. The map is
 given below. Bits not listed read as zero and ignore writes.
 
-======= ============= ====== ======= =========================================
-Address Name          Access Reset   Fields
-======= ============= ====== ======= =========================================
+======= ============= ====== ========== ======================================
+Address Name          Access Reset      Fields
+======= ============= ====== ========== ======================================
 0x000   ID            RO     0x0DDB0004 block identifier, lane count in [7:0]
-0x004   STATUS        RO     0       [0] commit pending, [1] configured
-0x008   COMMIT        WO     -       any write sets commit pending
-0x010   SHIFT0        RW     0       slice 0 shift, fields below
-0x014   SHIFT1        RW     0       slice 1 shift
-0x018   SHIFT2        RW     0       slice 2 shift
-0x01C   SHIFT3        RW     0       slice 3 shift
-0x020   THRESHOLD     RW     0       [14:0] tm unsigned, [23:16] te signed
-0x024   FRAME_LENGTH  RW     16      [11:0] rows per frame, 5 to 4095
-======= ============= ====== ======= =========================================
+0x004   STATUS        RO     0          [0] commit pending, [1] configured
+0x008   COMMIT        WO     -          any write sets commit pending
+0x010   SHIFT0        RW     0          slice 0 shift, fields below
+0x014   SHIFT1        RW     0          slice 1 shift
+0x018   SHIFT2        RW     0          slice 2 shift
+0x01C   SHIFT3        RW     0          slice 3 shift
+0x020   THRESHOLD     RW     0          [14:0] tm unsigned, [23:16] te signed
+0x024   FRAME_LENGTH  RW     16         [11:0] rows per frame, 5 to 4095
+======= ============= ====== ========== ======================================
 
 The fields of SHIFT0 to SHIFT3 are listed below.
 

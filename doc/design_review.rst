@@ -1,0 +1,167 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the channel plan and fixes
+.. ============================================================================
+
+=========================
+GLANDON-DDB Design Review
+=========================
+
+1 Findings
+==========
+
+Before design work the plan was worked through with concrete cases: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans and the hazards of the design itself. Only
+faults that could be shown with a failing case were kept. Each was fixed in
+the plan, and the fixes stand in GLANDON-DDB Channel Specification and
+GLANDON-DDB Channel Interface. The plan as fixed was then reviewed again in
+the same way, which gave cases S1 to S4.
+
+The findings, their fixes and the test or run that covers each are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Beats 0 to 31 wrote words -1 to 62, so word 63 was never written, and
+       word -1 had no address because four rows of 64 words fill the macro.
+       At zero shift the last four pixels of every row were wrong, and any
+       negative ``dx`` broke the first group.
+     - Words 0 to 62 are stored, and beat 0 of a row writes only its aligned
+       word. Words -1 and 63 are formed in the read path from words 0 and 62
+       by a four-pixel shift with zero fill.
+     - test=shifts
+   * - R2
+     - high
+     - A writer held to two rows ahead of the oldest needed row stopped at
+       row 2 while output row 0 waited for row 3, so every frame deadlocked
+       at its first row.
+     - Row ``w`` of a slice may be written once the output row being read
+       is at least ``w - 5``, which allows rows up to ``y + 5`` during
+       output row ``y``.
+     - test=frames
+   * - R3
+     - high
+     - With writes allowed only outside the read phase, writing stopped in a
+       stall and while row 0 waited. Slice 0 was then never written at a
+       frame start, and a long record stall overflowed the write staging.
+     - An SRAM is written in every cycle in which it is not read. Each slice
+       has a write queue of three words, and ``img_ready`` falls when a
+       queue cannot take the next beat.
+     - test=long_stall, test=frames
+   * - R4
+     - high
+     - The four-beat reference staging dropped ``ref_ready`` when full and
+       emptied only at the group boundary, so a group took five cycles and
+       the channel ran at 0.8 pixel per cycle.
+     - ``ref_ready`` stays high while the staging has room or is being
+       emptied in that cycle.
+     - test=workload (``pixels_per_kcycle`` at least 1000)
+   * - R5
+     - high
+     - East of the pass-through column the lanes, the solve unit and the
+       registers needed about 7,000 um2 in about 9,600 um2 (73% at the
+       start), while the corridor between the SRAM rows stood at 13%.
+     - The reference staging, the Gram delay line, the slice read
+       multiplexer and the neighbourhood selection move into the corridor,
+       and only one slice of reference fields per lane crosses the column.
+       The column narrows to about 18 um, and every region starts at no
+       more than 55%.
+     - trial placement density map, ``scripts/check_floorplan.py``
+   * - R6
+     - medium
+     - With no shadow registers and one sampling instant, a frame could run
+       with half of the new shifts, and the last pixels of frame N could be
+       judged with the threshold of frame N+1.
+     - Shadow registers take effect through a COMMIT register. The set
+       travels with the first pixel of its frame, and every unit switches
+       when that pixel arrives (changed again by S1).
+     - test=config
+   * - R7
+     - medium
+     - A Gram sum reaches 2^32 (``a_s`` = -32768 on every slice), so a
+       signed 32-bit field wrapped and a good pixel read as singular.
+     - Each Gram field carries the sum divided by four, rounded to nearest
+       even, and the solve unit adds one exponent step.
+     - test=formats
+   * - R8
+     - medium
+     - ``rst_n`` asserted during a bridge transfer held ``hreadyout`` low for
+       the whole reset and blocked the AHB layer, and a pending write landed
+       after the reset.
+     - The bridge watches a synchronized copy of ``rst_n``, drops the
+       request and ends the transfer with ERROR. ``rst_n`` clears the
+       ``clk`` side of the handshake.
+     - test=reset_compute, test=reset_min
+   * - R9
+     - medium
+     - With a synchronous reset, ``img_ready``, ``ref_ready`` and
+       ``rec_valid`` were still high at the edge that applies the reset, so a
+       transfer completed into logic that was being cleared.
+     - The three outputs close one cycle before the control registers are
+       reset. The first fix, which forced them low asynchronously, was
+       replaced (S2).
+     - test=reset_compute
+   * - R10
+     - medium
+     - The 3% IR limit was analysed with the grid fed at every M9 pin, which
+       shows little, and the chip adds its own drop.
+     - The grid is fed at bump sites on its M9 straps on a 50 um pitch. The
+       3% stays the block's limit, and the integration notes give the
+       block's drop for the chip's budget.
+     - signoff ir check, figure in GLANDON-DDB Channel Integration Notes
+   * - S1
+     - high
+     - A commit between the camera's frame start and the reader's frame
+       start let the camera writer and the reader count different frame
+       lengths, which misaligned every later frame.
+     - The set is copied at the first accepted camera beat of a frame and
+       carried with the frame to the reader, the lanes and the solve unit.
+       A frame is at least five rows long.
+     - test=config, test=frames
+   * - S2
+     - high
+     - Forcing the ready and valid outputs low asynchronously changed them
+       inside the neighbours' setup window, so a neighbour's counter could
+       advance while its data register held.
+     - Reset assertion is synchronized too. The handshake outputs are gated
+       by ``clk`` flip-flops on normally timed paths, and the control
+       registers are reset one cycle later. These cycles are part of the
+       minimum reset length.
+     - test=reset_compute, test=reset_min, signoff timing
+   * - S3
+     - medium
+     - After a compute reset the channel accepted beats unconfigured and out
+       of alignment, and a beat in mid-row was stored as beat 0 of row 0.
+     - ``img_ready`` and ``ref_ready`` stay low after a compute reset until
+       the first commit, and both sources must restart at the first beat of
+       a frame before it.
+     - test=reset_compute
+   * - S4
+     - medium
+     - Shadow writes while a commit was pending mixed two sets in one
+       frame.
+     - A write to a shadow register or to COMMIT while commit pending is set
+       ends with an AHB ERROR and changes nothing.
+     - test=config, test=ahb
+
+2 Budgets
+=========
+
+The stall budget first counted the whole cycle. It now leaves out the 27 ps
+of setup uncertainty, the setup of the clock gate and the earlier arrival of
+the gate's own clock, which gives about 750 ps at SS (GLANDON-DDB Channel
+Specification, section 7). The signoff timing check covers it through the
+gating slack of the clock-gate enables.
+
+The accumulator loop, the SRAM read, the port budgets, the pin counts, the
+pass-through, the clock plan and the SLVT share were recomputed and found
+within their budgets.

@@ -1,0 +1,181 @@
+.. ============================================================================
+.. integration.rst  Hand-off views and chip integration of the channel
+.. ============================================================================
+
+======================================
+GLANDON-DDB Channel Integration Notes
+======================================
+
+1 Block
+=======
+
+``ddb_channel`` is a flat hard block on ASAP7, placed eight times on the
+image-processing ASIC, once for each 256-pixel strip of the scan swath. It
+holds eight ``fakeram_256x64`` SRAMs. Its core is planned at about 195 x 130
+um, and the exact outline is fixed at RTL freeze. Ports, registers and
+behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
+clocking and budgets in GLANDON-DDB Channel Specification. Figures marked
+"not yet measured" are filled in from the named run once it has been made.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views to ``build/views/``. They are listed
+below.
+
+===================== =============================== =====================================
+View                  File                            Content
+===================== =============================== =====================================
+GDS                   ``ddb_channel.gds``             full layout, SRAMs merged
+LEF abstract          ``ddb_channel.lef``             outline, pins, obstructions M1 to M9
+Liberty, slow         ``ddb_channel_ss.lib``          SS, 0.63 V, 100 C, func mode
+Liberty, fast         ``ddb_channel_ff.lib``          FF, 0.77 V, 0 C, func mode
+Netlist               ``ddb_channel.v``               final netlist with scan
+Parasitics            ``ddb_channel.spef``            extracted from the routed block
+Constraints, func     ``ddb_channel.func.sdc``        functional mode
+Constraints, shift    ``ddb_channel.shift.sdc``       scan shift mode
+===================== =============================== =====================================
+
+Each Liberty view is written by a timer run with only its own corner loaded,
+so the fast view carries the fast clock-to-output and shows hold at the chip
+level correctly. The views are written from the mode's SDC without the input
+driving cell, because the timing model would otherwise count the driver into
+every arc. Timing inside the block that involves the SRAMs rests on their
+typical-only view with a 10% derate and is an estimate.
+
+3 Pins
+======
+
+The pin edges and layers are listed below. The west pins lie within the span
+of the corridor between the SRAM rows (y = 42 to 88 um from the lower-left
+corner of the core), and the south and north pins within the pass-through
+column (about x = 97 to 115 um). ``thru_out[i]`` lies at the same x as
+``thru_in[i]``, so that copies stacked north to south line up. ``clk`` and ``rst_n`` lie in
+the middle of the west span.
+
+=========================== ============================================= ====== ======
+Interface                   Ports                                         Edge   Layers
+=========================== ============================================= ====== ======
+Camera                      ``img_valid``, ``img_ready``, ``img_data``    west   M4, M6
+Reference                   ``ref_valid``, ``ref_ready``, ``ref_data``    west   M4, M6
+Compute clock and reset     ``clk``, ``rst_n``                            west   M4, M6
+Records                     ``rec_valid``, ``rec_ready``, ``rec_data``    east   M4, M6
+AHB-Lite                    ``hsel`` to ``hrdata``                        east   M4, M6
+Fabric clock and reset      ``hclk``, ``hresetn``                         east   M4, M6
+Scan                        ``scan_en``, ``test_mode``, ``scan_in``,      east   M4, M6
+                            ``scan_out``
+Pass-through in             ``thru_in``                                   south  M5, M7
+Pass-through out            ``thru_out``                                  north  M5, M7
+Supply                      ``VDD``, ``VSS``                              top    M9
+=========================== ============================================= ====== ======
+
+The block uses every layer from M1 to M9 inside its outline, signals on M1 to
+M7 and its power grid on M5 to M9, so no chip wiring is planned over it.
+
+The port budgets assume the outside delays below, counted from the mean clock
+arrival at the block's port registers. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs see 4 fF.
+
+=========================== ====================== ================
+Interface                   Outside delay, func    Clock
+=========================== ====================== ================
+Camera                      444 ps in and out      clk
+Reference                   356 ps in and out      clk
+Records                     400 ps in and out      clk
+Pass-through                400 ps in and out      clk
+AHB-Lite                    1.25 ns in and out     hclk
+Scan and test_mode          40% of the period      clk or hclk
+=========================== ====================== ================
+
+In shift mode every port has 40% of the 5 ns period outside.
+
+4 Clocks
+========
+
+The two clocks are asynchronous to each other, and the only crossing inside
+the block is the AHB-Lite bridge. The chip balances its own tree against the
+insertion delays of the block, which the Liberty views carry. The clocks and
+their figures are listed below.
+
+======= ====== =========== =========== ==================== ====================
+Clock   Pin    func        shift       Insertion delay      Skew
+======= ====== =========== =========== ==================== ====================
+clk     west   0.889 ns    5.0 ns      not yet measured     not yet measured
+hclk    east   2.5 ns      5.0 ns      not yet measured     not yet measured
+======= ====== =========== =========== ==================== ====================
+
+The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew.
+The measured figures come from the signoff timing check (``clock_latency_ns``
+and ``clock_skew_ns``) of the final block.
+
+5 Reset and start-up
+====================
+
+Both resets are active low and synchronized inside the block for assertion
+and release. Their minimum lengths are given in GLANDON-DDB Channel
+Interface, section 3.4. The channel is started as follows:
+
+1. Hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths, then
+   release them.
+2. Read ID until the transfer ends with OKAY. For up to four ``hclk`` cycles
+   after ``rst_n`` rises the bridge still answers with ERROR.
+3. Write SHIFT0 to SHIFT3, THRESHOLD and FRAME_LENGTH.
+4. Bring the camera source to row 0, beat 0 and the reference source to pixel
+   0 of a frame. ``img_ready`` and ``ref_ready`` are low until the first
+   commit, so no beat is taken yet.
+5. Write COMMIT. STATUS shows configured, both ready outputs rise, and the set
+   is taken at the first camera beat that the channel accepts.
+
+The set for a later frame is written once STATUS shows commit pending low,
+and COMMIT is written before that frame's first camera beat. A write to a
+shadow register or to COMMIT while commit pending is set ends with ERROR and
+changes nothing.
+
+A compute reset alone closes both input streams and clears the configuration
+and any record in the FIFO, so start-up resumes at step 2 with both sources
+brought back to the first beat of a frame. A fabric reset alone leaves the
+compute side running with its registers. A write whose transfer was cut by a
+fabric reset may have been applied or not.
+
+6 Pass-through bus
+==================
+
+``thru_out`` is ``thru_in`` delayed by exactly two ``clk`` cycles, in every
+cycle and whatever the state of the channel. The two stages are never reset,
+stalled or gated. They hold unknown values until two ``clk`` edges have
+passed after power-up, and they are part of the scan chains, so the bus
+carries scan data in shift mode.
+
+7 Scan
+======
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift
+mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 200 MHz.
+``test_mode`` selects the raw reset inputs in place of the synchronized ones,
+and ``scan_en`` drives the test enable of every clock gate. A chain that holds
+flip-flops of both clocks has a lockup latch at the join. The length and
+inversion of each chain are given by the scan stage's report and are not yet
+measured.
+
+8 Power and IR drop
+===================
+
+The drop analysis assumes 2.5 mW for each SRAM, 20 mW for the eight, added to
+each instance. This value is an assumption of the specification, not a figure
+of the SRAM's view. The rest of the power comes from the workload run on the
+final netlist.
+
+The block's static drop is held to 3% per rail with the grid fed at bump sites
+on its M9 straps on a 50 um pitch. A chip that feeds the block more sparsely
+sees a larger drop. The chip's own drop up to the bumps adds to the block's,
+so the chip must budget the block's figure below within its own limit. The
+power and drop figures are listed below.
+
+===================== ==================== ======================================
+Figure                Value                Source
+===================== ==================== ======================================
+Power, workload       not yet measured     signoff power check, ``power_mw``
+SRAM power            2.5 mW each          assumption
+Static drop, VDD      not yet measured     signoff ir check, ``ir_drop_pct``
+Static drop, VSS      not yet measured     signoff ir check, ``ir_drop_pct``
+===================== ==================== ======================================
