@@ -1,0 +1,308 @@
+// ============================================================================
+// ddb_reference.sv  Reference staging, slice fields and Gram delay
+// ============================================================================
+
+module ddb_reference #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  stall_next,
+
+  input  logic                  ref_valid,
+  input  logic [287:0]          ref_data,
+  output logic                  ref_ready_internal,
+  input  logic                  config_ready,
+
+  input  logic                  issue_request,
+  input  logic [1:0]            issue_phase,
+  input  logic [11:0]           issue_row,
+  input  logic [5:0]            issue_group,
+  input  logic                  issue_frame_start,
+  input  logic                  issue_parity,
+  input  logic [22:0]           issue_threshold,
+  output logic                  reference_group_ready,
+
+  output logic [48*LANES-1:0]   slice_reference,
+
+  output logic                  group_valid,
+  output logic [32*LANES-1:0]   group_gram11,
+  output logic [32*LANES-1:0]   group_gram12,
+  output logic [32*LANES-1:0]   group_gram22,
+  output logic [11:0]           group_row,
+  output logic [5:0]            group_index,
+  output logic                  group_frame_start,
+  output logic                  group_parity,
+  output logic [22:0]           group_threshold
+);
+
+  localparam int SLOTS         = 2 * LANES;
+  localparam int SLOT_BITS     = $clog2(SLOTS);
+  localparam int COUNT_BITS    = $clog2(SLOTS + 2);
+  localparam int GRAM_WIDTH    = 96 * LANES;
+  localparam int GROUP_WIDTH   = 43;
+  localparam int MARKER_LENGTH = 10;
+
+  // Positions of the last phase of a group behind the issue edge
+  localparam int SECOND_MOVE = 4;
+  localparam int OUTPUT_MOVE = 6;
+
+  // ==========================================================================
+  // Stall copy and common gates
+  // ==========================================================================
+
+  logic stall;
+  logic read_issue;
+  logic release_group;
+  logic control_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign read_issue    = issue_request & ~stall;
+  assign release_group = read_issue & (issue_phase == 2'd3);
+
+  ddb_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (~stall | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  logic                  accept;
+  logic                  input_valid;
+  logic                  input_move;
+  logic                  input_valid_next;
+  logic [287:0]          input_beat;
+  logic                  input_clock;
+  logic [COUNT_BITS-1:0] staged_count;
+
+  assign accept           = ref_valid & ref_ready_internal;
+  assign input_move       = input_valid & ((staged_count != COUNT_BITS'(SLOTS)) | release_group);
+  assign input_valid_next = accept | (input_valid & ~input_move);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+    end
+  end
+
+  // The register is open whenever it is empty or moving, which covers every
+  // accepted beat without an enable from the port.
+  ddb_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (~input_valid | input_move),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_beat <= ref_data;
+  end
+
+  // ==========================================================================
+  // Double-buffered staging
+  // ==========================================================================
+
+  logic [287:0]          staged_beat [SLOTS];
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic                  read_buffer;
+  logic [COUNT_BITS-1:0] staged_next;
+  logic [COUNT_BITS:0]   occupancy_next;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clock;
+
+    ddb_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (input_move & (write_slot == SLOT_BITS'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    logic [287:0] stored_beat;
+
+    always_ff @(posedge slot_clock) begin
+      stored_beat <= input_beat;
+    end
+
+    assign staged_beat[slot] = stored_beat;
+  end
+
+  assign staged_next    = staged_count + COUNT_BITS'(input_move) - (release_group ? COUNT_BITS'(LANES) : '0);
+  assign occupancy_next = {1'b0, staged_next} + (COUNT_BITS + 1)'(input_valid_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_slot            <= '0;
+      read_buffer           <= 1'b0;
+      staged_count          <= '0;
+      reference_group_ready <= 1'b0;
+      ref_ready_internal    <= 1'b0;
+    end else begin
+      if (input_move) begin
+        write_slot <= (write_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+      end
+      if (release_group) begin
+        read_buffer <= ~read_buffer;
+      end
+      staged_count          <= staged_next;
+      reference_group_ready <= staged_next >= COUNT_BITS'(LANES);
+      ref_ready_internal    <= config_ready & (occupancy_next <= (COUNT_BITS + 1)'(SLOTS));
+    end
+  end
+
+  // ==========================================================================
+  // Slice field selection
+  // ==========================================================================
+
+  // In phase s lane l takes a_s, b_s and r_s of pixel l of the group
+  logic [48*LANES-1:0] selected_fields;
+  logic [GRAM_WIDTH-1:0] selected_gram;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      selected_fields[48 * lane +: 48] = staged_beat[read_buffer * LANES + lane][48 * issue_phase +: 48];
+      selected_gram[96 * lane +: 96]   = staged_beat[read_buffer * LANES + lane][287:192];
+    end
+  end
+
+  logic                item_valid_issue;
+  logic                item_valid_read;
+  logic [48*LANES-1:0] fields_issue;
+  logic [48*LANES-1:0] fields_read;
+  logic                issue_clock;
+  logic                read_clock;
+  logic                capture_clock;
+
+  always_ff @(posedge control_clock) begin
+    if (reset) begin
+      item_valid_issue <= 1'b0;
+      item_valid_read  <= 1'b0;
+    end else begin
+      item_valid_issue <= issue_request;
+      item_valid_read  <= item_valid_issue;
+    end
+  end
+
+  ddb_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  ddb_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (~stall & item_valid_issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  ddb_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (~stall & item_valid_read),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    fields_issue <= selected_fields;
+  end
+
+  always_ff @(posedge read_clock) begin
+    fields_read <= fields_issue;
+  end
+
+  always_ff @(posedge capture_clock) begin
+    slice_reference <= fields_read;
+  end
+
+  // ==========================================================================
+  // Gram delay line
+  // ==========================================================================
+
+  // The last phase of a group is tracked through the ten stages to the
+  // accumulators. A group is released from the staging at its last issue,
+  // moves on when that phase enters the horizontal stage and reaches the
+  // output when it enters the residual stage. Groups are at least four
+  // advancing cycles apart, so three entries never overrun, and the output
+  // entry changes only after the previous group has been taken.
+  logic [MARKER_LENGTH:1]             marker;
+  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  first_entry;
+  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  second_entry;
+  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  output_entry;
+  logic                               first_clock;
+  logic                               second_clock;
+  logic                               output_clock;
+
+  always_ff @(posedge control_clock) begin
+    if (reset) begin
+      marker <= '0;
+    end else begin
+      marker <= {marker[MARKER_LENGTH-1:1], issue_request & (issue_phase == 2'd3)};
+    end
+  end
+
+  ddb_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (release_group),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  ddb_clock_gate u_gate_second (
+    .clk         (clk),
+    .enable      (~stall & marker[SECOND_MOVE]),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  ddb_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (~stall & marker[OUTPUT_MOVE]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_entry <= {issue_threshold, issue_parity, issue_frame_start, issue_group, issue_row, selected_gram};
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_entry <= first_entry;
+  end
+
+  always_ff @(posedge output_clock) begin
+    output_entry <= second_entry;
+  end
+
+  assign group_valid = marker[MARKER_LENGTH];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      group_gram11[32 * lane +: 32] = output_entry[96 * lane +: 32];
+      group_gram12[32 * lane +: 32] = output_entry[96 * lane + 32 +: 32];
+      group_gram22[32 * lane +: 32] = output_entry[96 * lane + 64 +: 32];
+    end
+  end
+
+  assign group_row         = output_entry[GRAM_WIDTH +: 12];
+  assign group_index       = output_entry[GRAM_WIDTH + 12 +: 6];
+  assign group_frame_start = output_entry[GRAM_WIDTH + 18];
+  assign group_parity      = output_entry[GRAM_WIDTH + 19];
+  assign group_threshold   = output_entry[GRAM_WIDTH + 20 +: 23];
+
+endmodule
