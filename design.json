@@ -53,10 +53,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=shifts",
+      "+test=frames",
+      "+test=long_stall",
+      "+test=formats",
+      "+test=config",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=ahb"
     ]
   },
   "spec": "doc/interface.rst",

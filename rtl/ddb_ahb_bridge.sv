@@ -49,10 +49,10 @@ module ddb_ahb_bridge (
   bridge_state_t state_next;
   logic          request;
   logic          request_next;
-  logic [1:0]    quiet_count;
-  logic [1:0]    quiet_count_next;
   logic [1:0]    data_age;
   logic [1:0]    data_age_next;
+  logic          tail_accepted;
+  logic          tail_keep;
   logic          hreadyout_next;
   logic          hresp_next;
   logic          address_load;
@@ -101,16 +101,11 @@ module ddb_ahb_bridge (
   assign compute_running = test_mode ? rst_n : compute_running_sync;
 
   // Transfer and launch condition
-  // A request dropped before its acknowledge was seen can still draw a late
-  // acknowledge for about 3.6 ns, so after an abort or a fabric reset the
-  // request stays low for three cycles before the acknowledge is trusted.
+  // A request cut by a fabric reset can still draw an acknowledge up to
+  // 3.6 ns after it falls. The synchronized reset covers at least three hclk
+  // edges, so that acknowledge has ended before the next launch can look.
   assign transfer       = hsel & hready & htrans[1];
-  assign launch_allowed = ~acknowledge_sync & (quiet_count == 2'd3);
-
-  // Write data is taken at the first edge of the data phase. The write is
-  // launched two edges later, when a fabric reset that the master saw at that
-  // edge has reached the synchronized reset, so a write whose master was
-  // reset never lands with stale data.
+  assign launch_allowed = ~acknowledge_sync;
 
   // Next state
   always_comb begin
@@ -118,15 +113,10 @@ module ddb_ahb_bridge (
     request_next     = request;
     hreadyout_next   = hreadyout;
     hresp_next       = 1'b0;
-    quiet_count_next = quiet_count;
     data_age_next    = data_age;
     address_load     = 1'b0;
     write_data_load  = 1'b0;
     response_load    = 1'b0;
-
-    if (!request && quiet_count != 2'd3) begin
-      quiet_count_next = quiet_count + 2'd1;
-    end
 
     case (state)
       STATE_IDLE: begin
@@ -146,15 +136,19 @@ module ddb_ahb_bridge (
         end
       end
 
+      // Write data is taken at the first edge of the data phase. The write
+      // is launched three edges later, when a fabric reset that the master
+      // saw at that edge has passed the synchronizer even with a metastable
+      // first stage, so a write cut by that reset never lands stale data.
       STATE_LAUNCH: begin
         write_data_load = data_age == 2'd0;
-        if (data_age != 2'd2) begin
+        if (data_age != 2'd3) begin
           data_age_next = data_age + 2'd1;
         end
         if (!compute_running) begin
           state_next = STATE_ERROR;
           hresp_next = 1'b1;
-        end else if (launch_allowed && (data_age == 2'd2 || !held_write)) begin
+        end else if (launch_allowed && (data_age == 2'd3 || !held_write)) begin
           state_next   = STATE_WAIT;
           request_next = 1'b1;
         end
@@ -162,14 +156,12 @@ module ddb_ahb_bridge (
 
       STATE_WAIT: begin
         if (!compute_running) begin
-          state_next       = STATE_ERROR;
-          request_next     = 1'b0;
-          quiet_count_next = 2'd0;
-          hresp_next       = 1'b1;
+          state_next   = STATE_ERROR;
+          request_next = 1'b0;
+          hresp_next   = 1'b1;
         end else if (acknowledge_sync) begin
-          request_next     = 1'b0;
-          quiet_count_next = 2'd3;
-          response_load    = 1'b1;
+          request_next  = 1'b0;
+          response_load = 1'b1;
           if (response_error) begin
             state_next = STATE_ERROR;
             hresp_next = 1'b1;
@@ -193,25 +185,32 @@ module ddb_ahb_bridge (
   end
 
   // Control registers
-  // The synchronized reset ends two cycles after hresetn rises, when a master
-  // may already have started a transfer, so the reset state takes an address
-  // phase like STATE_IDLE does. Masters drive IDLE while hresetn is low.
+  // The synchronized reset ends two or three cycles after hresetn rises, when
+  // a master may already have started a transfer. Masters drive IDLE while
+  // hresetn is low, so a transfer seen in reset is a new one: the reset state
+  // takes its address phase and holds it until the reset ends.
+  assign tail_keep = tail_accepted & (state == STATE_LAUNCH);
+
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      state       <= transfer ? STATE_LAUNCH : STATE_IDLE;
-      request     <= 1'b0;
-      quiet_count <= 2'd0;
-      data_age    <= 2'd0;
-      hreadyout   <= ~transfer;
-      hresp       <= 1'b0;
-      hrdata      <= 32'd0;
+      if (transfer || tail_keep) begin
+        state <= STATE_LAUNCH;
+      end else begin
+        state <= STATE_IDLE;
+      end
+      tail_accepted <= transfer | tail_keep;
+      request       <= 1'b0;
+      data_age      <= tail_keep ? data_age_next : 2'd0;
+      hreadyout     <= ~(transfer | tail_keep);
+      hresp         <= 1'b0;
+      hrdata        <= 32'd0;
     end else begin
-      state       <= state_next;
-      request     <= request_next;
-      quiet_count <= quiet_count_next;
-      data_age    <= data_age_next;
-      hreadyout   <= hreadyout_next;
-      hresp       <= hresp_next;
+      state         <= state_next;
+      tail_accepted <= 1'b0;
+      request       <= request_next;
+      data_age      <= data_age_next;
+      hreadyout     <= hreadyout_next;
+      hresp         <= hresp_next;
       if (response_load) begin
         hrdata <= response_data;
       end

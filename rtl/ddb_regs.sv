@@ -110,12 +110,7 @@ module ddb_regs #(
 
   assign written_shift = {access_write_data[15:8], clamped_dx, 1'b0, clamped_dy};
 
-  always_comb begin
-    written_frame_length = access_write_data[11:0];
-    if (access_write_data[11:0] < 12'd5) begin
-      written_frame_length = 12'd5;
-    end
-  end
+  assign written_frame_length = (access_write_data[11:0] < 12'd5) ? 12'd5 : access_write_data[11:0];
 
   // Shadow set
   always_ff @(posedge clk) begin

@@ -54,9 +54,9 @@ module ddb_solve (
   logic [31:0]           pixel_gram12;
   logic [31:0]           pixel_gram22;
 
-  // Column, row and frame parity of each stage
+  // Fields carried along the pipeline
   logic [20:0] carried_control [LAST_STAGE];
-  logic [72:0] carried_solution [LAST_STAGE];
+  logic [72:0] carried_solution [9:LAST_STAGE-1];
   logic [23:0] carried_amplitude;
 
   // Normalized operands
@@ -131,7 +131,7 @@ module ddb_solve (
   end
 
   // A group can only be taken once the previous one has been sent out
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset && !stall && group_valid) begin
       group_spacing : assert (!holding);
     end
@@ -160,7 +160,8 @@ module ddb_solve (
   end
 
   // The threshold is kept per frame parity, because the pipeline never
-  // holds pixels of two frames of one parity.
+  // holds pixels of two frames of one parity. It arrives with every group,
+  // so group_frame_start is not needed here.
   for (genvar p = 0; p < 2; p++) begin : threshold_store
     ddb_clock_gate u_slot_gate (
       .clk         (clk),
@@ -418,6 +419,7 @@ module ddb_solve (
     .product       (square_product)
   );
 
+  // Exponent base of dsq is twice the det exponent plus eight
   ddb_solve_normalize #(
     .WIDTH (32)
   ) u_square_normalize (

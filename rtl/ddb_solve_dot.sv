@@ -22,6 +22,8 @@ module ddb_solve_dot #(
   output logic [7:0]  exponent
 );
 
+  // At 18 steps a 32-bit term lies wholly below the 38-bit window, so any
+  // larger distance gives the same aligned value and jam bit.
   localparam logic [4:0] DISTANCE_LIMIT = 5'd18;
 
   logic               exponent_clock;

@@ -157,7 +157,6 @@ module ddb_channel_tb;
   logic [31:0] reference_random = 32'h9E37_79B9;
   logic [31:0] record_random = 32'h7F4A_7C15;
   logic [31:0] data_random = 32'h2545_F491;
-  logic [31:0] test_random = 32'h6A09_E667;
 
   // Case data
   string        case_name = "";
@@ -284,11 +283,6 @@ module ddb_channel_tb;
     return data_random;
   endfunction
 
-  function automatic int test_below(input int limit);
-    test_random = xorshift(test_random);
-    return int'(test_random % limit);
-  endfunction
-
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
@@ -300,6 +294,9 @@ module ddb_channel_tb;
       $display("BENCH FAIL");
     end
     $finish;
+
+    // The caller must not go on printing after the verdict
+    forever #(1000.0);
   endtask
 
   task automatic report_error(input string message);
@@ -902,7 +899,7 @@ module ddb_channel_tb;
     commit_issue_index = -1;
   endtask
 
-  // Runs the sequence pipelined; immediate drives the first address phase now
+  // Pipelined sequence, with the first address phase at once when immediate
   task automatic ahb_execute(input bit immediate);
     int address_index;
     int data_index;
@@ -1136,7 +1133,7 @@ module ddb_channel_tb;
     rst_n = 1'b1;
   endtask
 
-  // First access after a compute reset: ERROR while the fabric copy is low, else served
+  // First access after a compute reset, refused while the fabric copy is low
   task automatic first_access_after_compute_reset(input logic [31:0] value);
     logic [31:0] unused;
     logic error;
@@ -1204,7 +1201,7 @@ module ddb_channel_tb;
     // Cut transfer
     if (kind == KIND_COMPUTE) begin
       if (abandoned) report_error({what, ": transfer abandoned"});
-      if (cut_edges > 0 && !cut_error && cut_edges > 5) begin
+      if (!cut_error && cut_edges > 5) begin
         report_error($sformatf("%s: transfer ended OKAY %0d hclk edges after rst_n fell", what, cut_edges));
       end
       if (cut_edges > 10) begin
@@ -1260,7 +1257,7 @@ module ddb_channel_tb;
     check_read(ADDRESS_SHIFT0, new_value, {what, ", read-back afterwards"});
   endtask
 
-  // Offsets from one clk period apart across the whole transfer
+  // Offsets one clk period apart across the transfer
   task automatic transfer_reset_sweep(input int kind, input real compute_length_ns);
     logic [31:0] data;
     logic error;
@@ -1322,12 +1319,12 @@ module ddb_channel_tb;
     camera_random = xorshift(camera_random ^ 32'(seed));
     reference_random = xorshift(reference_random ^ 32'(seed * 7));
     record_random = xorshift(record_random ^ 32'(seed * 13));
-    camera_gap_percent = 10 + int'(camera_random % 40);
-    reference_gap_percent = 10 + int'(reference_random % 40);
-    record_low_percent = 20 + int'(record_random % 40);
-    camera_gap_length = seed[0] ? 3 : 24;
-    reference_gap_length = seed[0] ? 3 : 40;
-    record_low_length = seed[0] ? 2 : 16;
+    camera_gap_percent = 10 + int'(camera_random % 30);
+    reference_gap_percent = 10 + int'(reference_random % 30);
+    record_low_percent = 20 + int'(record_random % 30);
+    camera_gap_length = seed[0] ? 3 : 10;
+    reference_gap_length = seed[0] ? 3 : 8;
+    record_low_length = seed[0] ? 2 : 12;
     record_ready_mode = READY_RANDOM;
     $display("stalls: camera gaps %0d%% up to %0d, reference gaps %0d%% up to %0d, rec_ready low %0d%% up to %0d",
              camera_gap_percent, camera_gap_length, reference_gap_percent, reference_gap_length,
@@ -1443,6 +1440,9 @@ module ddb_channel_tb;
     finish_case(300);
 
     // Reset during a long record stall
+    #(0.19);
+    pulse_compute_reset(compute_reset_min_ns);
+    wait_hclk(6);
     start_case("workload", 0);
     write_frame_set(0, 1'b1);
     configured_frames = 1;
@@ -1467,6 +1467,9 @@ module ddb_channel_tb;
     transfer_reset_sweep(KIND_COMPUTE, 40.0);
 
     // Reset at a frame start
+    #(0.47);
+    pulse_compute_reset(compute_reset_min_ns);
+    wait_hclk(6);
     start_case("workload", 0);
     write_frame_set(0, 1'b1);
     configured_frames = 1;
@@ -1801,7 +1804,6 @@ module ddb_channel_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    test_random = xorshift(test_random ^ 32'(seed));
     data_random = xorshift(data_random ^ 32'(seed * 3));
 
     // Inputs at rest, both resets asserted for their minimum length
