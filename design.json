@@ -12,6 +12,7 @@
     "rtl/ddb_image_buffer.sv",
     "rtl/ddb_reference.sv",
     "rtl/ddb_lane.sv",
+    "rtl/ddb_solve_square.sv",
     "rtl/ddb_solve.sv",
     "rtl/ddb_records.sv",
     "rtl/ddb_regs.sv",
