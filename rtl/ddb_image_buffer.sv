@@ -73,20 +73,39 @@ module ddb_image_buffer #(
   logic        camera_row_end;
   logic        camera_frame_end;
 
+  logic        camera_frame_first_row;
+  logic        beat_row_last;
+  logic        beat_valid;
+
   assign camera_accept      = img_valid & img_ready_internal;
-  assign camera_frame_start = (beat_index == 7'd0) & (camera_frame_row == 12'd0);
+  assign camera_frame_start = (beat_index == 7'd0) & camera_frame_first_row;
   assign camera_row_end     = beat_index == 7'd127;
-  assign camera_frame_end   = camera_frame_row == writer_frame_length - 12'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_index       <= 7'd0;
-      camera_row       <= 4'd0;
-      camera_frame_row <= 12'd0;
+      beat_index             <= 7'd0;
+      camera_row             <= 4'd0;
+      camera_frame_first_row <= 1'b1;
     end else if (camera_accept) begin
       beat_index <= beat_index + 7'd1;
       if (camera_row_end) begin
-        camera_row <= camera_row + 4'd1;
+        camera_row             <= camera_row + 4'd1;
+        camera_frame_first_row <= camera_frame_end;
+      end
+    end
+  end
+
+  // The frame row counts from the input register, a cycle behind the
+  // accepting edge, so that img_valid, which arrives late from across the
+  // die, only enables flip-flops here. The row and the frame-end flag are
+  // next needed 127 beats later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      camera_frame_row <= 12'd0;
+      camera_frame_end <= 1'b0;
+    end else begin
+      camera_frame_end <= camera_frame_row == writer_frame_length - 12'd1;
+      if (beat_valid & beat_row_last) begin
         if (camera_frame_end) begin
           camera_frame_row <= 12'd0;
         end else begin
@@ -110,7 +129,6 @@ module ddb_image_buffer #(
   // Camera input register
   // ==========================================================================
 
-  logic        beat_valid;
   logic [63:0] beat_data;
   logic [1:0]  beat_slice;
   logic        beat_row_first;
@@ -136,6 +154,7 @@ module ddb_image_buffer #(
     beat_data        <= img_data;
     beat_slice       <= beat_index[1:0];
     beat_row_first   <= beat_index[6:2] == 5'd0;
+    beat_row_last    <= camera_row_end;
     beat_frame_start <= camera_frame_start;
   end
 
