@@ -1,0 +1,315 @@
+# ============================================================================
+# Makefile  Channel flow from synthesis through detailed placement
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+NUM_CORES   ?= 8
+BUILD       ?= build/flow
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+
+SDC_FUNC    := constraints/ddb_channel.func.sdc
+SDC_SHIFT   := constraints/ddb_channel.shift.sdc
+SDC_SHARED  := constraints/ddb_channel.shared.sdc
+SDC_ALL     := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+
+# The platform sets its own list, which a make variable on the command line
+# overrides. DFFHQx4 has no scan twin, so it is kept out of mapping.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+REPORTS     := $(BUILD)/reports
+ORFS_WORK   := $(BUILD)/orfs
+ORFS_OUT    := $(ORFS_WORK)/results/asap7/ddb_channel/base
+ORFS_REPORT := $(ORFS_WORK)/reports/asap7/ddb_channel/base
+
+export FLOW_HOME NUM_CORES
+export FLOW_BUILD      := $(BUILD)
+export SDC_FILES       := $(SDC_FUNC)
+export SYNTH_NETLIST   := $(BUILD)/1_synth.v
+export QT_QPA_PLATFORM := offscreen
+
+RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
+
+.PHONY: flow synth floorplan pdn scan place image check-floorplan clean-flow FORCE
+
+flow: place image check-floorplan
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+place:     $(BUILD)/5_place.odb
+image:     $(REPORTS)/5_place.density.png
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hash of its stage's inputs and settings, and is rewritten
+# only when that hash changes. A stage depends on its stamp alone, so it reruns
+# when the content of an input changes and never for a newer date.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	$(call content_stamp,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS) $(RTL_FILES))
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call content_stamp,$< flow/floorplan.tcl flow/common.tcl $(SDC_ALL),)
+
+$(STAMPS)/pdn.hash: $(BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/pdn.tcl flow/common.tcl $(SDC_ALL),)
+
+$(STAMPS)/scan.hash: $(BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$< flow/scan.tcl flow/common.tcl $(SDC_ALL),)
+
+$(STAMPS)/place.hash: $(BUILD)/4_scan.odb FORCE
+	$(call content_stamp,$< flow/place.tcl flow/stitch.tcl flow/common.tcl $(SDC_ALL),)
+
+$(STAMPS)/image.hash: $(BUILD)/5_place.odb FORCE
+	$(call content_stamp,$< flow/image.tcl,)
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(ORFS_WORK) \
+	  RTL_FILES="$(RTL_FILES)" \
+	  SDC_FUNC=$(SDC_FUNC) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(ORFS_OUT)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log
+	cp $(ORFS_REPORT)/synth_stat.txt $(REPORTS)/1_synth.stat.rpt
+	cp $(ORFS_OUT)/1_2_yosys.v $@
+
+# ============================================================================
+# Physical stages
+# ============================================================================
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call RUN_STAGE,flow/floorplan.tcl,2_floorplan)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call RUN_STAGE,flow/pdn.tcl,3_pdn)
+
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
+	$(call RUN_STAGE,flow/scan.tcl,4_scan)
+
+$(BUILD)/5_place.odb: $(STAMPS)/place.hash
+	$(call RUN_STAGE,flow/place.tcl,5_place)
+
+$(REPORTS)/5_place.density.png: $(STAMPS)/image.hash
+	$(call RUN_STAGE,flow/image.tcl,5_place_image)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: $(BUILD)/5_place.odb
+	DUMP_STAGE=2_floorplan $(OPENROAD) -no_init -exit flow/dump_layout.tcl > $(LOGS)/2_floorplan_dump.log 2>&1
+	DUMP_STAGE=5_1_global $(OPENROAD) -no_init -exit flow/dump_layout.tcl > $(LOGS)/5_1_global_dump.log 2>&1
+	DUMP_STAGE=5_place $(OPENROAD) -no_init -exit flow/dump_layout.tcl > $(LOGS)/5_place_dump.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py $(REPORTS)/5_place.layout.json \
+	  $(REPORTS)/2_floorplan.layout.json $(REPORTS)/5_1_global.layout.json | tee $(REPORTS)/check_floorplan.rpt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ============================================================================
+# Clock tree, routing and layout
+# ============================================================================
+
+.PHONY: cts grt route gds views signoff own-checks accumulator-slack \
+  scan-shift reset-xcheck slvt-share
+
+cts:   $(BUILD)/6_1_cts.odb
+grt:   $(BUILD)/6_2_grt.odb
+route: $(BUILD)/6_final.odb
+gds:   $(BUILD)/6_final.gds
+
+CORNER_TCL := flow/corners.tcl flow/common.tcl
+
+$(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
+	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+
+$(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
+	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)
+
+$(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
+	$(call content_stamp,$< flow/route.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+
+$(BUILD)/6_1_cts.odb: $(STAMPS)/cts.hash
+	$(call RUN_STAGE,flow/cts.tcl,6_1_cts)
+
+$(BUILD)/6_2_grt.odb: $(STAMPS)/grt.hash
+	$(call RUN_STAGE,flow/global_route.tcl,6_2_grt)
+
+# Detailed routing writes the final database, its DEF and its netlist
+$(BUILD)/6_final.odb: $(STAMPS)/route.hash
+	$(call RUN_STAGE,flow/route.tcl,6_final)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
+	$(call content_stamp,$<,$(GDS_CELLS))
+
+# KLayout reads the LEF paths of the .lyt relative to the DEF's folder, and
+# a DEF streamed against other paths loses its vias with only a warning, so
+# the paths are made relative to the real folder of the DEF. The SRAM has no
+# layout and stays an empty cell.
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/6_final.lyt \
+	  --lef-files $(KLAYOUT_LEFS) \
+	  --reference-dir $(realpath $(BUILD))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=ddb_channel \
+	  -rd in_def=$(realpath $(BUILD))/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$(realpath $(BUILD))/6_final.gds.new \
+	  -rd tech_file=$(realpath $(BUILD))/6_final.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_final_gds.log
+	! grep '^Warning:' $(LOGS)/6_final_gds.log | grep -v 'DEF UNITS does not match'
+	mv $@.new $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS        := build/views
+VIEW_SDC_DIR := $(VIEWS)/sdc_in
+VIEW_FILES   := $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v \
+                $(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_fast.lib \
+                $(VIEWS)/ddb_channel.spef $(VIEWS)/ddb_channel.func.sdc \
+                $(VIEWS)/ddb_channel.shift.sdc
+
+views: $(VIEW_FILES) $(VIEWS)/ddb_channel.gds
+
+RUN_VIEW = mkdir -p $(VIEWS) $(LOGS) && \
+  VIEW=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+  $(OPENROAD) -threads 4 -no_init -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+
+# write_timing_model counts the SDC's port driver into every arc, so the
+# views are written from copies of the SDCs without it.
+$(VIEW_SDC_DIR)/stamp: $(SDC_ALL)
+	mkdir -p $(VIEW_SDC_DIR)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SDC_DIR)/
+	sed '/^set_driving_cell/d' $(SDC_SHARED) > $(VIEW_SDC_DIR)/$(notdir $(SDC_SHARED))
+	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+	touch $@
+
+$(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v &: $(BUILD)/6_final.odb
+	$(call RUN_VIEW,abstract)
+
+$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel.spef $(VIEWS)/ddb_channel.func.sdc &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+	$(call RUN_VIEW,slow)
+
+$(VIEWS)/ddb_channel_fast.lib: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+	$(call RUN_VIEW,fast)
+
+$(VIEWS)/ddb_channel.shift.sdc: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+	$(call RUN_VIEW,shift)
+
+$(VIEWS)/ddb_channel.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# ============================================================================
+# Sign-off and own checks
+# ============================================================================
+
+OWN_CHECKS := $(BUILD)/own_checks
+
+accumulator-slack: $(BUILD)/6_final.odb
+	mkdir -p $(LOGS)
+	ACCUMULATOR_DB=$(BUILD)/6_final.odb $(OPENROAD) -threads 4 -no_init -exit \
+	  scripts/accumulator_slack.tcl 2>&1 | tee $(LOGS)/accumulator_slack.log
+
+scan-shift: $(BUILD)/6_final.v
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/5_place.scan.rpt \
+	  $(OWN_CHECKS)/scan_shift | tee $(REPORTS)/scan_shift.rpt
+
+reset-xcheck: $(BUILD)/6_final.v
+	$(PYTHON) scripts/reset_xcheck.py $(BUILD)/6_final.v $(OWN_CHECKS)/reset_xcheck \
+	  | tee $(REPORTS)/reset_xcheck.rpt
+
+slvt-share: $(BUILD)/6_final.v
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/6_final.v | tee $(REPORTS)/slvt_share.rpt
+
+# Every own check runs even when an earlier one fails; the target then fails
+own-checks:
+	status=0; \
+	for check in accumulator-slack scan-shift reset-xcheck slvt-share; do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: $(BUILD)/6_final.gds views
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/ddb_channel.toml --out build/signoff_full -j $(NUM_CORES) \
+	  2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	exit $$status
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/ddb_channel.toml
+CI_OUT         := build/ci
+
+.PHONY: ci ci-model ci-function ci-early
+
+# Function checks and the flow run side by side.
+ci: ci-model
+	mkdir -p $(CI_OUT)
+	$(MAKE) -j2 ci-function ci-early
+	@echo "CI PASS"
+
+ci-model:
+	$(PYTHON) -m pytest -q model tests
+	$(PYTHON) model/gen_cases.py --check
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
+	  --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
+	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
+
+ci-early: check-floorplan
+	mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb -j 4 \
+	  --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
+	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/early.log

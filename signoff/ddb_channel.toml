@@ -1,0 +1,100 @@
+# ============================================================================
+# ddb_channel.toml  Sign-off configuration of the channel
+# ============================================================================
+
+include = "signoff/ddb_channel.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddb_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddb_channel.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macro
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge/request"]
+reason = "four-phase bridge request, a level held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge/acknowledge"]
+reason = "four-phase bridge acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge/held_address", "u_bridge/held_write", "u_bridge/held_size_ok", "u_bridge/held_write_data"]
+reason = "held on hclk from before the request rises until the acknowledge returns; taken on clk only at the first cycle of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge/response_data", "u_bridge/response_error"]
+reason = "written on clk in the access cycle before the acknowledge rises and read on hclk only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "hresetn"]
+reason = "asynchronous resets, each taken through a two-stage synchronizer on every clock that it resets"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between hclk and clk flops"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bump sites on the M9 straps, 50 um apart for each rail and staggered
+# between the rails, as build/flow/reports/3_pdn.bumps.rpt lists them.
+[power]
+sources.VDD = [
+  ["M9", 20.660, 15.000], ["M9", 20.660, 65.000], ["M9", 20.660, 115.000],
+  ["M9", 70.660, 15.000], ["M9", 70.660, 65.000], ["M9", 70.660, 115.000],
+  ["M9", 120.660, 15.000], ["M9", 120.660, 65.000], ["M9", 120.660, 115.000],
+  ["M9", 170.660, 15.000], ["M9", 170.660, 65.000], ["M9", 170.660, 115.000],
+]
+sources.VSS = [
+  ["M9", 8.160, 40.000], ["M9", 8.160, 90.000], ["M9", 8.160, 140.000],
+  ["M9", 58.160, 40.000], ["M9", 58.160, 90.000], ["M9", 58.160, 140.000],
+  ["M9", 108.160, 40.000], ["M9", 108.160, 90.000], ["M9", 108.160, 140.000],
+  ["M9", 158.160, 40.000], ["M9", 158.160, 90.000], ["M9", 158.160, 140.000],
+  ["M9", 208.160, 40.000], ["M9", 208.160, 90.000], ["M9", 208.160, 140.000],
+]
