@@ -33,23 +33,36 @@ crosses the block from south to north and takes no part in the function.
 1.2 Units
 ---------
 
-The units and their planned sizes are listed below. The sizes are estimates.
-They are checked at the first synthesis, and a unit that is still off its
-estimate with LANES at its final value has its planned size corrected here.
+The units, their estimates and their sizes at the first synthesis are listed
+below. The synthesis figures come from the hierarchical ORFS synthesis of
+commit cfd5d71 (``make synth``, report ``1_synth.stat.rpt``) and count every
+mapped cell, clock gates and synchronizers included. With LANES at its final
+value of 4, the synthesized figures are the planned sizes from here on.
 
-=============================== ============================ ====== ==========
-Unit                            Module                       Cells  Clock
-=============================== ============================ ====== ==========
-Image buffer and alignment      ``ddb_image_buffer``          3,000 clk
-Pixel lanes and reference feed  ``ddb_lane`` (four),         25,500 clk
-                                ``ddb_reference``
-Solve and threshold             ``ddb_solve``                20,000 clk
-Record FIFO                     ``ddb_records``               2,000 clk
-Registers and AHB-Lite bridge   ``ddb_regs``,                 1,500 clk, hclk
+=============================== ============================ ======== ========== ==========
+Unit                            Module                       Estimate Planned    Clock
+=============================== ============================ ======== ========== ==========
+Image buffer and alignment      ``ddb_image_buffer``            3,000      9,235 clk
+Reference staging and Gram      ``ddb_reference``                   -     10,761 clk
+delay line
+Pixel lanes, four               ``ddb_lane``                   25,500     18,445 clk
+Solve and threshold             ``ddb_solve``                  20,000     30,883 clk
+Record FIFO                     ``ddb_records``                 2,000      1,166 clk
+Registers and AHB-Lite bridge   ``ddb_regs``,                   1,500      1,367 clk, hclk
                                 ``ddb_ahb_bridge``
-Pass-through                    ``ddb_thru``                  1,000 clk
-Total                           ``ddb_channel``              53,000
-=============================== ============================ ====== ==========
+Pass-through                    ``ddb_thru``                    1,000      1,056 clk
+Top-level reset logic           ``ddb_channel``                     -         22 clk
+Total                           ``ddb_channel``                53,000     72,935
+=============================== ============================ ======== ========== ==========
+
+The estimates left out the reference storage. A reference beat is 288 bits,
+and the double-buffered staging of four beats, the input register, the slice
+fields and the Gram delay line hold about 4,500 flip-flops, which is most of
+``ddb_reference``. The image buffer holds three-word write queues for four
+slices, two capture slots of 128 bits and the frame-set queue. The solve unit
+is deeper than estimated because every result is rounded exactly once: each
+of the four dot products carries two 16 x 16 products, a 38-bit aligned sum
+and a normalizer, pipelined over 16 stages at one pixel per cycle.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``ddb_sram``,
 ``ddb_clock_gate`` and ``ddb_sync``. The SRAM is the kit macro

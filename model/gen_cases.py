@@ -219,8 +219,8 @@ def build_shifts() -> Case:
 
 def build_frames() -> Case:
     rng = random.Random(SEEDS["frames"])
-    lengths = (5, 6, 5)
-    row_shifts = (0, -2, 2)
+    lengths = (5, 6, 5, 5)
+    row_shifts = (0, -2, 2, -1)
     column_shifts = (-3, 1, 4, -1)
     fractions = ((7, 9), (15, 1), (3, 12), (8, 0))
 
@@ -430,6 +430,29 @@ def directed_amp_events() -> list[dict]:
     return pixels
 
 
+def directed_cancellation() -> list[dict]:
+    # The two products of det, n1 and n2 share one exponent and nearly
+    # cancel, so the exact sum leads at every bit position of the normalizer.
+    middle = 20480
+    pixels = []
+    for power in range(28):
+        step = math.isqrt((1 << power) - 1) + 1
+        low, high = middle - step, middle + step
+        pixels.append(dict(S1=high, S2=middle, g11=middle, g12=low, g22=1))
+        pixels.append(dict(S1=middle, S2=high, g11=low, g12=middle, g22=1))
+        pixels.append(dict(S1=middle, S2=high, g11=1, g12=low, g22=middle))
+        pixels.append(dict(S1=high, S2=middle, g11=1, g12=middle, g22=low))
+        pixels.append(dict(S1=1, S2=0, g11=low, g12=middle, g22=high))
+
+        # positive det: g11 g22 = g12^2 + 2^power with both factors near g12
+        for g12 in range(16384, 16640):
+            pair = factor_pair(g12 * g12 + (1 << power), 32767, 32767)
+            if pair and pair[0] >= 8192:
+                pixels.append(dict(S1=1, S2=0, g11=pair[0], g12=g12, g22=pair[1]))
+                break
+    return pixels
+
+
 def directed_extremes() -> list[dict]:
     top = (1 << 31) - 1
     bottom = -(1 << 31)
@@ -576,6 +599,7 @@ def build_formats() -> Case:
         directed_numerator_events(),
         directed_amp_events(),
         directed_extremes(),
+        directed_cancellation(),
     ]
     plans = [
         [pixel for group in directed for pixel in group] + raw_pixels(),

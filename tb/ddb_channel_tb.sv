@@ -46,6 +46,7 @@ module ddb_channel_tb;
   localparam int HANG_CYCLES     = 30000;
   localparam int AHB_WAIT_LIMIT  = 200;
   localparam int RESET_CLOSE_EDGES = 3;
+  localparam int RING_FREE_BEATS = 6 * 128;
 
   localparam int KIND_COMPUTE = 0;
   localparam int KIND_FABRIC  = 1;
@@ -223,6 +224,10 @@ module ddb_channel_tb;
   int  reset_fall_hclk = 0;
   int  commit_issue_index = -1;
 
+  // Camera ready in the rows that the ring never holds back
+  bit  ready_armed = 1'b0;
+  int  ready_beats = 0;
+
   // Output stability
   bit           stream_snapshot_valid = 1'b0;
   logic [394:0] stream_snapshot = '0;
@@ -364,6 +369,16 @@ module ddb_channel_tb;
 
   function automatic logic [11:0] shadow_address(input int index);
     return ADDRESS_SHIFT0 + 12'(4 * index);
+  endfunction
+
+  // Every register of the map, in address order
+  function automatic logic [11:0] map_address(input int index);
+    case (index)
+      0:       return ADDRESS_ID;
+      1:       return ADDRESS_STATUS;
+      2:       return ADDRESS_COMMIT;
+      default: return shadow_address(index - 3);
+    endcase
   endfunction
 
   // Legal shift value that reads back unchanged
@@ -752,6 +767,8 @@ module ddb_channel_tb;
     records_quiet = 1'b1;
     record_hold_exempt = 1'b1;
     reset_fall_hclk = hclk_cycle;
+    ready_armed = 1'b0;
+    ready_beats = 0;
   end
 
   always @(posedge clk) begin : stream_monitor
@@ -772,6 +789,18 @@ module ddb_channel_tb;
         report_error($sformatf("rec_valid high %0d edges after a compute reset and before new camera data",
                                reset_edges));
       end
+
+      // Rows 0 to 5 after a compute reset never wait for the ring, and a slice
+      // queue drains between two beats of its slice (two words in, at most one
+      // SRAM read of the slice in four cycles), so img_ready must stay high.
+      if (ready_armed && rst_n && ready_beats < RING_FREE_BEATS && !img_ready) begin
+        report_error($sformatf("img_ready low before camera beat %0d after a compute reset, with room in the ring and queues",
+                               ready_beats));
+      end
+    end
+    if (rst_n && img_ready) begin
+      ready_armed = 1'b1;
+      if (img_valid) ready_beats++;
     end
     #(snapshot_ns);
     stream_snapshot = {img_ready, ref_ready, rec_valid, rec_data, thru_out};
@@ -1092,12 +1121,20 @@ module ddb_channel_tb;
     end
   endtask
 
-  // Commits frame k after frame k-1 has started
-  task automatic sequence_frames();
+  // Commits frame k after frame k-1 has started. With hold_last, the last
+  // frame waits until every earlier reference beat is taken and the reader
+  // has had time to finish, so it starts on an empty channel.
+  task automatic sequence_frames(input bit hold_last = 1'b0);
     write_frame_set(0, 1'b1);
     configured_frames = 1;
     for (int k = 1; k < frames_to_run; k++) begin
       wait (camera_frames_started >= k);
+      if (hold_last && k == frames_to_run - 1) begin
+        wait (reference_next >= frame_reference_start[k]);
+        wait_clk(100);
+        $display("case %s: frame %0d held until cycle %0d, after %0d of %0d records",
+                 case_name, k, clk_cycle, record_next, frame_record_start[k]);
+      end
       write_frame_set(k, 1'b1);
       configured_frames = k + 1;
     end
@@ -1313,6 +1350,12 @@ module ddb_channel_tb;
       $display("FIGURE pixels_per_kcycle %0d", figure);
       if (figure < 1000) report_error($sformatf("throughput %0d pixels per 1000 cycles, below 1000", figure));
     end
+  endtask
+
+  task automatic test_frames();
+    start_case("frames", 0);
+    sequence_frames(1'b1);
+    finish_case(300);
   endtask
 
   task automatic test_stalls();
@@ -1693,10 +1736,11 @@ module ddb_channel_tb;
       check_refused(1'b0, value[11:0], 32'h0, 3'd2, "read outside the map");
       check_refused(1'b1, value[11:0], 32'h0000_1111, 3'd2, "write outside the map");
     end
-    for (int offset = 1; offset < 4; offset++) begin
-      check_refused(1'b0, ADDRESS_SHIFT0 + 12'(offset), 32'h0, 3'd2, "misaligned read");
-      check_refused(1'b1, ADDRESS_SHIFT0 + 12'(offset), 32'h0000_2222, 3'd2, "misaligned write");
-      check_refused(1'b1, ADDRESS_COMMIT + 12'(offset), 32'h1, 3'd2, "misaligned commit");
+    for (int register_index = 0; register_index < 9; register_index++) begin
+      for (int offset = 1; offset < 4; offset++) begin
+        check_refused(1'b0, map_address(register_index) + 12'(offset), 32'h0, 3'd2, "misaligned read");
+        check_refused(1'b1, map_address(register_index) + 12'(offset), random_word(), 3'd2, "misaligned write");
+      end
     end
 
     // Sizes other than a word
@@ -1842,7 +1886,7 @@ module ddb_channel_tb;
       "workload":      test_workload();
       "stalls":        test_stalls();
       "shifts":        run_case("shifts");
-      "frames":        run_case("frames");
+      "frames":        test_frames();
       "long_stall":    test_long_stall();
       "formats":       run_case("formats");
       "config":        test_config();
