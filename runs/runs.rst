@@ -1,0 +1,29 @@
+.. ============================================================================
+.. runs.rst  Table of flow runs
+.. ============================================================================
+
+================
+GLANDON-DDB Runs
+================
+
+1 Runs
+======
+
+Every flow run that decided something is listed below, newest last. Slack is
+setup slack at SS 0.63 V 100 C with 5% OCV and 27 ps uncertainty, from the
+flow's own report of the stage reached. Placement-stage figures use ideal
+clocks and placement parasitics, so hold is not yet judged there. Area is
+``report_design_area`` (standard cells and SRAMs) at the stage reached.
+
+== ============ ======= =============== ========= ========= ====== ======== === ===============
+#  Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
+== ============ ======= =============== ========= ========= ====== ======== === ===============
+1  2026-12-22   d0d5269 placement       -83.6     -307.5    n/a    n/a      n/a not kept
+2  2026-12-22   cfd5d71 placement       +0.4      0         n/a    n/a      n/a 16,879 (58%)
+== ============ ======= =============== ========= ========= ====== ======== === ===============
+
+2 Records
+=========
+
+* Run 1: ``01_placement.rst``
+* Run 2: ``02_placement.rst``
