@@ -120,10 +120,13 @@ and ends with ERROR. A write that ends in this way is lost.
 resets the fabric side of the bridge. A fabric reset alone abandons any
 handshake in flight. The compute side completes the four-phase handshake on
 its own and keeps every register. A write whose transfer was cut by the
-fabric reset may have been applied or not; the order is free. A new request
-is raised only while the synchronized acknowledge is low, so a transfer in
-the first cycle after a fabric reset is served normally, with more wait
-states where the old handshake has not yet returned to idle.
+fabric reset is applied with its own data or not at all; the order is free.
+Masters drive IDLE while ``hresetn`` is low, as AHB-Lite requires. A new
+request is raised only while the synchronized acknowledge is low, so a
+transfer in the first cycle after a fabric reset is served normally, with
+more wait states where the old handshake has not yet returned to idle. A
+transfer that arrives while the fabric side is still leaving its reset is
+held until the reset ends and then served.
 
 3.4 Minimum reset lengths
 -------------------------
@@ -179,7 +182,11 @@ from the upper half of beat ``j - 1`` and the lower half of beat ``j``.
 An SRAM read has priority over a write to the same SRAM in the same cycle.
 Each slice has a write queue of three words. ``img_ready`` is low when the
 queue of the next beat's slice could not take its words, and while the
-next beat's row ``w`` may not yet be written. Row ``w`` may be written once
+next beat's row ``w`` may not yet be written. These are the only reasons
+after the first commit. A slice's SRAM pair serves at most one read in any
+four cycles, so in the first six camera rows after a compute reset, where
+the ring cannot hold the camera back, ``img_ready`` stays high once it has
+risen after the first commit. Row ``w`` may be written once
 the output row being read (counted without break across frames) is at least
 ``w - 5``. The camera can run at one beat per cycle.
 
@@ -410,8 +417,11 @@ two-cycle ERROR and change nothing.
 * A write to a shadow register or to COMMIT while commit pending is set.
 
 A read of COMMIT returns zero. Every transfer but IDLE and BUSY crosses to
-the compute side, so each has wait states. IDLE and BUSY get a zero
-wait-state OKAY.
+the compute side, so each has wait states, and the size check is made there
+too. The number of wait states is not fixed, because it depends on the phase
+of the two clocks. In the bench's runs a read had 4 to 7 and a write 8 to 10.
+Write data is taken at the first data-phase edge. IDLE and BUSY get a zero
+wait-state OKAY. ``hrdata`` is meaningful only with an OKAY read.
 
 10 Resource conflicts
 =====================
@@ -425,7 +435,9 @@ Case                                  Outcome
 SRAM read and write in one cycle      the read is served, the write waits in its queue
 COMMIT write in the cycle of a        the frame starts with the pending bit as it was
 frame start                           before the write; the commit serves the next frame
-Shadow write and frame start          cannot meet: writes are refused while pending
+Shadow write and frame start          a write in the cycle in which a frame start
+                                      copies the set and clears pending is accepted;
+                                      the frame copies the value from before it
 Record push and pop, FIFO full        the registered stall keeps a push from meeting
                                       a full FIFO
 Fabric reset during a write           applied or not; the order is free
