@@ -525,6 +525,31 @@ East region         80 x 130 = 10,400 um2  5,720 um2      55%
 The trial placement's density map and the first synthesis check these
 figures.
 
+5.8 Floorplan as built
+----------------------
+
+The first synthesis gave 9,923 um2 of standard cells, 30% over the plan, so
+the flow sizes the core from the synthesized area. The figures of placement
+run 2 (commit cfd5d71) are given below.
+
+=============================== ==========================================
+Item                            As built
+=============================== ==========================================
+Die                             215.055 x 143.370 um
+Core                            210.708 x 139.050 um, margins 2.16 um
+Utilization at floorplan        53.04% (cells and SRAMs over the core)
+Macro halo                      1.08 um
+SRAM band, east edge            x = 95.2 um from the die origin
+Pass-through column             x = 96.28 to 114.28 um
+Corridor                        y = 45.24 to 98.09 um
+Region densities at global      corridor 51.0%, column 52.9%, east 49.4%
+placement
+=============================== ==========================================
+
+The read path captures the SRAM data into two slot registers behind the slice
+read multiplexer, so the pin channels hold only buffers. The outline is fixed
+at RTL freeze.
+
 6 Clock and power
 =================
 
