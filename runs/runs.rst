@@ -20,6 +20,7 @@ clocks and placement parasitics, so hold is not yet judged there. Area is
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 1  2026-12-22   d0d5269 placement       -83.6     -307.5    n/a    n/a      n/a not kept
 2  2026-12-22   cfd5d71 placement       +0.4      0         n/a    n/a      n/a 16,879 (58%)
+3  2026-12-22   cfd5d71 global route    -27.3     -181.2    0      0        n/a 18,775 (64%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -27,3 +28,4 @@ clocks and placement parasitics, so hold is not yet judged there. Area is
 
 * Run 1: ``01_placement.rst``
 * Run 2: ``02_placement.rst``
+* Run 3: ``03_clock_tree_global_route.rst``

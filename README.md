@@ -20,16 +20,18 @@ and the lanes, solve unit and registers in the east block.
 
 ## Targets and results
 
-Figures come from commit 6937d43 and the runs named; the design is not signed
-off. SS is 0.63 V and 100 C with 5% OCV.
+Figures come from the RTL of commit cfd5d71 (unchanged since) and the runs
+named in `runs/`; the design is not signed off. SS is 0.63 V and 100 C with
+5% OCV. Figures before routing use estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 pixels per kcycle | 1000 | bench `test=workload`, signoff bench check |
 | Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +0.4 ps at placement (ideal clocks) | run 2 |
-| Fabric clock | 2.5 ns | no failing path at placement | run 2 |
-| Hold at FF | >= 0 | not yet measured | none |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +0.4 ps at placement (ideal clocks); -27.3 ps at global route | runs 2 and 3 |
+| Fabric clock | 2.5 ns | no failing path at global route | run 3 |
+| Hold at SS and FF | >= 0 | 0 failing endpoints at global route | run 3 |
+| Clock insertion and skew | about 300 ps and 30 ps | clk 436 ps mean, 87.6 ps skew at SS | run 3 |
 | Accumulator-loop slack per lane | reported | not yet measured | none |
 | SLVT share | at most 25% | 16.9% after placement | run 2 |
 | Outline | 3:2, long edges north and south | 215.055 x 143.370 um | run 2 |
@@ -55,9 +57,11 @@ off. SS is 0.63 V and 100 C with 5% OCV.
 
 ## Open
 
-- Clock tree, routing, GDS and the full `signoff run` have not been run to
-  completion in a committed flow; every timing figure above is from
-  placement with ideal clocks.
+- Clock tree, routing, GDS and the whole `signoff run`: the clock-tree and
+  global-route stages ran (run 3) but their scripts are not yet committed,
+  detailed routing had not finished, and no whole `signoff run` has been
+  made. Setup misses by 27.3 ps at global route, and the clk tree is longer
+  and more skewed than planned.
 - The corridor reaches 55.4% density after timing repair at placement (51.0%
   at global placement, where the limit is judged).
 - Two mutants survive that no port can show: a lane clock-gate enable during
