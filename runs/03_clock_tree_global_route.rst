@@ -14,8 +14,7 @@ The clock-tree and global-route stages ran on the placed database of run 2
 net before ``clock_tree_synthesis`` and hung on the register tree afterwards.
 The tree used BUFx12 LVT buffers with clock wires estimated on M5. Timing was
 repaired at the slow and fast corners after the tree and again after global
-route. The scripts of these stages were still being written when this record
-was made, and are not part of the commit that records it.
+route (``flow/cts.tcl``, ``flow/global_route.tcl``).
 
 2 Clock tree
 ============
@@ -57,5 +56,8 @@ lane, and its fan-out crosses from the image buffer to the staging.
 4 Not checked
 =============
 
-Detailed routing, extraction, DRC, LVS, IR drop and the sign-off timing were
-not reached in this run.
+Detailed routing (``flow/route.tcl``, 8 threads) was started on this
+database and stopped unfinished with the session: its first iteration had
+reached 70% after 26 minutes with 9,201 violations and 22.8 GB of memory.
+Extraction, DRC, LVS, IR drop, the own scripts of the later stages
+(``scripts/``) and the sign-off timing were not reached.

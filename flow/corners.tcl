@@ -1,0 +1,95 @@
+# ============================================================================
+# corners.tcl  Slow and fast corners for the stages after placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+
+proc corner_libraries {corner} {
+  set tag [dict get {slow SS fast FF} $corner]
+  set names {}
+  foreach vt {LVT SLVT} {
+    lappend names \
+      AO_${vt}_${tag}_nldm_211120.lib.gz \
+      INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      OA_${vt}_${tag}_nldm_211120.lib.gz \
+      SEQ_${vt}_${tag}_nldm_220123.lib \
+      SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+
+  # RVT only for the SDC's port driver, which repair never uses
+  lappend names INVBUF_RVT_${tag}_nldm_220122.lib.gz
+
+  set files [lmap name $names {file join $::lib_dir asap7sc7p5t_$name}]
+
+  # The SRAM has one typical view, which serves both corners under the
+  # SDC's 10% derate.
+  lappend files $::lib_dir/fakeram_256x64.lib
+  return $files
+}
+
+proc read_corner_libraries {corners} {
+  suppress_message STA 1212
+  foreach lef $::lefs {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M5 (19 ohm/um), so the clock estimate follows M5. The platform RC file
+# that read_constraints sources resets it, so this follows every read.
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_clock_wire_rc
+}
+
+proc load_corner_stage {input corners} {
+  read_corner_libraries $corners
+  read_db $input
+  read_tree_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Reports at every corner
+# ----------------------------------------------------------------------------
+
+proc report_corner_summary {stage} {
+  set channel [open $::report_dir/$stage.corners.rpt w]
+  puts $channel [format "%-8s %-6s %10s %12s %10s" corner check wns_ps tns_ps violations]
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set worst 0.0
+      set total 0.0
+      set count 0
+      set paths [find_timing_paths -scenes $corner -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr count
+      }
+      puts $channel [format "%-8s %-6s %10.1f %12.1f %10d" $corner $check $worst $total $count]
+    }
+  }
+  close $channel
+}

@@ -1,0 +1,182 @@
+# ============================================================================
+# cts.tcl  Clock trees, SRAM clock hookup and repair at both corners
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stitch.tcl]
+source [file join [file dirname [info script]] .. scripts port_arrivals.tcl]
+
+# Ideal clocks first: the SDC counts port budgets from the clock source
+# until the tree exists.
+read_corner_libraries {slow fast}
+read_db $build_dir/5_place.odb
+read_constraints
+set_clock_wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder gives macros a branch of their own, balanced apart from
+# the registers, which clocked the SRAMs well ahead of their capture
+# registers. Their pins are hooked onto the register tree afterwards.
+set sram_clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set sram_clock_nets [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "CTS srams_detached [dict size $sram_clock_nets]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# The net a clock net is buffered from, above every tree buffer
+proc tree_source {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no source above clock net [$net getName]"
+}
+
+proc distance {iterm inst} {
+  lassign [centre $inst] x y
+  set box [$iterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Tree nets below a source that clock registers or clock gates directly,
+# each with the location of its sinks
+proc ungated_leaves {block source} {
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        lappend sinks $inst
+      }
+    }
+    if {[llength $sinks] && [tree_source $net] eq $source} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+# The capture registers follow the slice read multiplexer, are shared by
+# every SRAM and sit behind clock gates, so no leaf of theirs can take an
+# SRAM clock. Each SRAM gets a leaf buffer of its own beside its clock pin,
+# driven from the net above the ungated leaf nearest that pin, so that it
+# sees the registers' insertion delay and adds no load to their leaves.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves_of [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set clock_pin [$inst findITerm clk]
+  set source [tree_source [$block findNet [dict get $sram_clock_nets $name]]]
+  if {![dict exists $leaves_of $source]} {
+    dict set leaves_of $source [ungated_leaves $block $source]
+  }
+
+  set best NULL
+  set best_distance 0
+  foreach leaf [dict get $leaves_of $source] {
+    lassign $leaf net sinks
+    foreach sink $sinks {
+      set gap [distance $clock_pin $sink]
+      if {$best eq "NULL" || $gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "SRAM $name has no ungated leaf of [$source getName] to join"
+  }
+  set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+
+  regexp {u_sram_([a-z]+[0-9])} $name -> label
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$label]
+  set leaf [odb::dbNet_create $block sram_clock_$label]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $clock_pin connect $leaf
+  set pin_box [$clock_pin getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS sram %s parent %s of leaf %s distance_um %.1f" $name [$parent getName] \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+
+estimate_parasitics -placement
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Read again so that the port budgets count from the mean arrival at the
+# registers, as at sign-off.
+read_tree_constraints
+estimate_parasitics -placement
+report_corner_summary 6_1_cts_before_repair
+report_port_arrivals $report_dir/6_1_cts_before_repair.arrivals.rpt 30
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+# Setup first at the slow corner; hold then keeps a margin for the routed
+# parasitics and for the SRAM inputs, which need about 50 ps at every corner.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Output and reports
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/6_1_cts.odb
+
+estimate_parasitics -placement
+report_corner_summary 6_1_cts
+report_stage 6_1_cts
+report_port_arrivals $report_dir/6_1_cts.arrivals.rpt 30
+
+sta::redirect_file_begin $report_dir/6_1_cts.clocks.rpt
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+}
+report_clock_latency -digits 1
+sta::redirect_file_end

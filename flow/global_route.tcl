@@ -1,0 +1,58 @@
+# ============================================================================
+# global_route.tcl  Global routing, congestion and repair on its parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corner_stage $build_dir/6_1_cts.odb {slow fast}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# Signals use M2 to M7 and M1 only for pin access, since M1 holds the
+# cells' pins and rails. M8 and M9 carry only the supply.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# M2 loses capacity to the pin access of the 0.27 um rows and M3 to the
+# vias down to it, so both keep more headroom than the layers above.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route \
+  -congestion_iterations 50 \
+  -congestion_report_file $report_dir/6_2_grt.congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_corner_summary 6_2_grt_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize the new and resized cells and reroute only their nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $report_dir/6_2_grt.congestion_after_repair.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and output
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_summary 6_2_grt
+report_stage 6_2_grt
+write_db $build_dir/6_2_grt.odb

@@ -58,9 +58,10 @@ named in `runs/`; the design is not signed off. SS is 0.63 V and 100 C with
 ## Open
 
 - Clock tree, routing, GDS and the whole `signoff run`: the clock-tree and
-  global-route stages ran (run 3) but their scripts are not yet committed,
-  detailed routing had not finished, and no whole `signoff run` has been
-  made. Setup misses by 27.3 ps at global route, and the clk tree is longer
+  global-route stages ran (run 3); detailed routing was stopped unfinished,
+  so there is no GDS, and no whole `signoff run` has been made. The
+  later-stage scripts (`flow/route.tcl`, `flow/views.tcl`, the own checks in
+  `scripts/`) are committed but have not run to completion. Setup misses by 27.3 ps at global route, and the clk tree is longer
   and more skewed than planned.
 - The corridor reaches 55.4% density after timing repair at placement (51.0%
   at global placement, where the limit is judged).
