@@ -93,7 +93,8 @@ proc ungated_leaves {block source} {
 # every SRAM and sit behind clock gates, so no leaf of theirs can take an
 # SRAM clock. Each SRAM gets a leaf buffer of its own beside its clock pin,
 # driven from the net above the ungated leaf nearest that pin, so that it
-# sees the registers' insertion delay and adds no load to their leaves.
+# adds no load to the registers' leaves. A leaf that feeds clock gates is
+# ahead of the registers behind them, so an SRAM hung there is clocked early.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves_of [dict create]
 foreach inst [$block getInsts] {
@@ -155,8 +156,8 @@ report_port_arrivals $report_dir/6_1_cts_before_repair.arrivals.rpt 30
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-# Setup first at the slow corner; hold then keeps a margin for the routed
-# parasitics and for the SRAM inputs, which need about 50 ps at every corner.
+# Setup first, then hold at both corners with 10 ps kept for the change
+# from estimated to extracted parasitics.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement

@@ -1,8 +1,8 @@
 # ============================================================================
-# views.tcl  Hand-off views of the routed channel, one corner a session
+# views.tcl  Hand-off views of the routed channel, one corner a run
 # ============================================================================
 
-# VIEW selects the session: abstract, slow, fast or shift. Each timing view
+# VIEW selects the run: abstract, slow, fast or shift. Each timing view
 # is written with one corner loaded, since with several the fast view takes
 # the slow clock-to-output. The SDCs come from VIEW_SDC_DIR, copies without
 # set_driving_cell, because write_timing_model would count the port driver

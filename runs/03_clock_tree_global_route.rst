@@ -53,7 +53,17 @@ slice-field registers of the reference staging (16 stages, 22 endpoints
 failing, TNS -181.2 ps). That register selects the slice fields for every
 lane, and its fan-out crosses from the image buffer to the staging.
 
-4 Not checked
+4 Own checks on the global-route netlist
+=======================================
+
+The accumulator-loop report gave a worst setup slack of +78.2 ps (lane 2,
+sum1) with global-route parasitics. The scan shift simulation passed all
+eight chains. The four-state reset run failed: in ``ddb_ahb_bridge`` the
+registers ``state`` and ``tail_accepted`` are loaded under reset from a term
+of their own old values, so from an unknown start ``hreadyout`` stays unknown
+after reset. The SLVT share was 14.0% of 92,866 cells.
+
+5 Not checked
 =============
 
 Detailed routing (``flow/route.tcl``, 8 threads) was started on this

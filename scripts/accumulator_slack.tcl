@@ -4,8 +4,8 @@
 
 # openroad -exit scripts/accumulator_slack.tcl, with FLOW_BUILD, SDC_FILES and
 # NUM_CORES as for the flow stages and ACCUMULATOR_DB naming the database
-# (default: the final one). A routed database is extracted; a placed one is
-# estimated.
+# (default: the final one). A routed database is extracted, and others are
+# estimated from their global routes or placement.
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
@@ -27,6 +27,9 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set parasitics extracted
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global-route"
 } else {
   estimate_parasitics -placement
   set parasitics placement

@@ -32,7 +32,7 @@ named in `runs/`; the design is not signed off. SS is 0.63 V and 100 C with
 | Fabric clock | 2.5 ns | no failing path at global route | run 3 |
 | Hold at SS and FF | >= 0 | 0 failing endpoints at global route | run 3 |
 | Clock insertion and skew | about 300 ps and 30 ps | clk 436 ps mean, 87.6 ps skew at SS | run 3 |
-| Accumulator-loop slack per lane | reported | not yet measured | none |
+| Accumulator-loop slack per lane | reported | worst +78.2 ps (lane 2 sum1), global-route parasitics | run 3 |
 | SLVT share | at most 25% | 16.9% after placement | run 2 |
 | Outline | 3:2, long edges north and south | 215.055 x 143.370 um | run 2 |
 | Starting utilization | 53% | 53.04% | run 2 |
@@ -68,7 +68,11 @@ named in `runs/`; the design is not signed off. SS is 0.63 V and 100 C with
 - Two mutants survive that no port can show: a lane clock-gate enable during
   reset (hidden by the minimum reset length) and a bridge write-data age
   state that is not reachable at the specified reset lengths.
-- Hold, IR drop, DRC, LVS, power, the accumulator-loop report, the scan
+- RTL fault found by the four-state reset run on the global-route netlist:
+  the bridge's `state` and `tail_accepted` reload from their own old values
+  under reset, so from an unknown power-up state `hreadyout` stays unknown
+  after reset. Not yet fixed.
+- IR drop, DRC, LVS, power, the accumulator-loop report, the scan
   shift simulation of the final netlist and the hand-off views.
 
 ## Use
