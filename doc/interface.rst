@@ -126,7 +126,11 @@ request is raised only while the synchronized acknowledge is low, so a
 transfer in the first cycle after a fabric reset is served normally, with
 more wait states where the old handshake has not yet returned to idle. A
 transfer that arrives while the fabric side is still leaving its reset is
-held until the reset ends and then served.
+held until the reset ends and then served. The synchronized reset ends at
+most three ``hclk`` cycles after ``hresetn`` rises, and the bridge holds such
+a transfer for three cycles after its address phase; it keeps no other
+state through a reset, so the fabric side leaves every reset of the
+minimum length idle, whatever its registers held before.
 
 3.4 Minimum reset lengths
 -------------------------

@@ -93,3 +93,24 @@ proc report_corner_summary {stage} {
   }
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair with the delay cells
+# ----------------------------------------------------------------------------
+
+# The platform's list keeps the HB delay cells out with every *xp* cell. A
+# BUFx2 gives about 15 ps at the fast corner, so each hold path took several
+# of them: run 3 added 10,326 hold buffers, mostly on scan-in pins. The
+# delay cells are freed for hold repair alone and barred again after it.
+set hold_delay_cells {}
+foreach flavour $vt_flavours {
+  foreach size {1 2 3 4} {
+    lappend hold_delay_cells HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
+
+proc repair_hold_with_delay_cells {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $::hold_delay_cells
+}

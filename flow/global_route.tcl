@@ -39,7 +39,7 @@ report_corner_summary 6_2_grt_before_repair
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold_with_delay_cells 5
 
 # Legalize the new and resized cells and reroute only their nets
 global_route -start_incremental

@@ -51,7 +51,7 @@ module ddb_ahb_bridge (
   logic          request_next;
   logic [1:0]    data_age;
   logic [1:0]    data_age_next;
-  logic          tail_accepted;
+  logic [2:0]    tail_history;
   logic          tail_keep;
   logic          hreadyout_next;
   logic          hresp_next;
@@ -188,8 +188,12 @@ module ddb_ahb_bridge (
   // The synchronized reset ends two or three cycles after hresetn rises, when
   // a master may already have started a transfer. Masters drive IDLE while
   // hresetn is low, so a transfer seen in reset is a new one: the reset state
-  // takes its address phase and holds it until the reset ends.
-  assign tail_keep = tail_accepted & (state == STATE_LAUNCH);
+  // takes its address phase and holds it until the reset ends. The hold is a
+  // history of the last three reset cycles rather than a register reloading
+  // itself, so that it empties within three cycles of any reset, whatever the
+  // registers held at power-up; the synchronized reset ends at most three
+  // cycles after hresetn rises, so no transfer is seen earlier in a reset.
+  assign tail_keep = |tail_history;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -198,7 +202,7 @@ module ddb_ahb_bridge (
       end else begin
         state <= STATE_IDLE;
       end
-      tail_accepted <= transfer | tail_keep;
+      tail_history  <= {tail_history[1:0], transfer};
       request       <= 1'b0;
       data_age      <= tail_keep ? data_age_next : 2'd0;
       hreadyout     <= ~(transfer | tail_keep);
@@ -206,7 +210,7 @@ module ddb_ahb_bridge (
       hrdata        <= 32'd0;
     end else begin
       state         <= state_next;
-      tail_accepted <= 1'b0;
+      tail_history  <= 3'd0;
       request       <= request_next;
       data_age      <= data_age_next;
       hreadyout     <= hreadyout_next;

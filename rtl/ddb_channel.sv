@@ -161,6 +161,7 @@ module ddb_channel #(
   logic        reference_group_ready;
   logic        issue_request;
   logic [1:0]  issue_phase;
+  logic [2*LANES-1:0] issue_phase_lane;
   logic [11:0] issue_row;
   logic [5:0]  issue_group;
   logic        issue_frame_start;
@@ -196,6 +197,7 @@ module ddb_channel #(
     .reference_group_ready (reference_group_ready),
     .issue_request         (issue_request),
     .issue_phase           (issue_phase),
+    .issue_phase_lane      (issue_phase_lane),
     .issue_row             (issue_row),
     .issue_group           (issue_group),
     .issue_frame_start     (issue_frame_start),
@@ -223,6 +225,7 @@ module ddb_channel #(
     .config_ready          (config_ready),
     .issue_request         (issue_request),
     .issue_phase           (issue_phase),
+    .issue_phase_lane      (issue_phase_lane),
     .issue_row             (issue_row),
     .issue_group           (issue_group),
     .issue_frame_start     (issue_frame_start),

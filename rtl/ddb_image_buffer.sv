@@ -24,6 +24,7 @@ module ddb_image_buffer #(
   input  logic        reference_group_ready,
   output logic        issue_request,
   output logic [1:0]  issue_phase,
+  output logic [2*LANES-1:0] issue_phase_lane,
   output logic [11:0] issue_row,
   output logic [5:0]  issue_group,
   output logic        issue_frame_start,
@@ -463,6 +464,28 @@ module ddb_image_buffer #(
   end
 
   assign issue_phase       = reader_phase;
+
+  // One copy of the phase for each lane's slice-field selection in the
+  // reference unit. The single phase register drove all 192 select inputs
+  // and missed setup by 27.3 ps after global routing (run 3 of the flow).
+  // The copies count as reader_phase does and are kept apart from it and
+  // from each other, since synthesis would otherwise merge the equal
+  // registers back into one.
+  logic [1:0] phase_copy [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_phase_copy
+    (* keep *)
+    always_ff @(posedge sequencer_clock) begin
+      if (reset) begin
+        phase_copy[lane] <= 2'd0;
+      end else if (reader_active) begin
+        phase_copy[lane] <= phase_copy[lane] + 2'd1;
+      end
+    end
+
+    assign issue_phase_lane[2 * lane +: 2] = phase_copy[lane];
+  end
+
   assign issue_row         = reader_row;
   assign issue_group       = reader_group;
   assign issue_frame_start = (rows_above == 2'd0) & (reader_group == 6'd0);

@@ -17,6 +17,7 @@ module ddb_reference #(
 
   input  logic                  issue_request,
   input  logic [1:0]            issue_phase,
+  input  logic [2*LANES-1:0]    issue_phase_lane,
   input  logic [11:0]           issue_row,
   input  logic [5:0]            issue_group,
   input  logic                  issue_frame_start,
@@ -168,13 +169,14 @@ module ddb_reference #(
   // Slice field selection
   // ==========================================================================
 
-  // In phase s lane l takes a_s, b_s and r_s of pixel l of the group
+  // In phase s lane l takes a_s, b_s and r_s of pixel l of the group; each
+  // lane reads its own copy of the phase
   logic [48*LANES-1:0] selected_fields;
   logic [GRAM_WIDTH-1:0] selected_gram;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      selected_fields[48 * lane +: 48] = staged_beat[read_buffer * LANES + lane][48 * issue_phase +: 48];
+      selected_fields[48 * lane +: 48] = staged_beat[read_buffer * LANES + lane][48 * issue_phase_lane[2 * lane +: 2] +: 48];
       selected_gram[96 * lane +: 96]   = staged_beat[read_buffer * LANES + lane][287:192];
     end
   end
