@@ -9,6 +9,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 PYTHON      ?= python3
 NUM_CORES   ?= 8
+ROUTE_CORES ?= 12
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
@@ -135,12 +136,14 @@ clean-flow:
 # Clock tree, routing and layout
 # ============================================================================
 
-.PHONY: cts grt route gds views signoff own-checks accumulator-slack \
+.PHONY: cts grt route eco final gds views signoff own-checks accumulator-slack \
   scan-shift reset-xcheck slvt-share
 
 cts:   $(BUILD)/6_1_cts.odb
 grt:   $(BUILD)/6_2_grt.odb
-route: $(BUILD)/6_final.odb
+route: $(BUILD)/6_3_route.odb
+eco:   $(BUILD)/6_4_eco.odb
+final: $(BUILD)/6_final.odb
 gds:   $(BUILD)/6_final.gds
 
 CORNER_TCL := flow/corners.tcl flow/common.tcl
@@ -152,7 +155,13 @@ $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
 	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
-	$(call content_stamp,$< flow/route.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
+
+$(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
+
+$(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
+	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(BUILD)/6_1_cts.odb: $(STAMPS)/cts.hash
 	$(call RUN_STAGE,flow/cts.tcl,6_1_cts)
@@ -160,11 +169,22 @@ $(BUILD)/6_1_cts.odb: $(STAMPS)/cts.hash
 $(BUILD)/6_2_grt.odb: $(STAMPS)/grt.hash
 	$(call RUN_STAGE,flow/global_route.tcl,6_2_grt)
 
-# Detailed routing writes the final database, its DEF and its netlist
-$(BUILD)/6_final.odb: $(STAMPS)/route.hash
-	$(call RUN_STAGE,flow/route.tcl,6_final)
+# Detailed routing, with a thread count of its own: the router's result
+# depends on it, so it is fixed here rather than taken from the machine.
+$(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
+	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) \
+	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
 
-$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+# The timing ECO on the routed database; unchanged where timing is met
+$(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
+	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) \
+	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
+
+# Fill, the final database, its DEF and its netlist
+$(BUILD)/6_final.odb: $(STAMPS)/finish.hash
+	$(call RUN_STAGE,flow/finish.tcl,6_final)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -233,8 +253,13 @@ $(VIEW_SDC_DIR)/stamp: $(SDC_ALL)
 $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v &: $(BUILD)/6_final.odb
 	$(call RUN_VIEW,abstract)
 
-$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel.spef $(VIEWS)/ddb_channel.func.sdc &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel.func.sdc &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,slow)
+
+# The views are timed on the final stage's extraction
+$(VIEWS)/ddb_channel.spef: $(BUILD)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.spef $@
 
 $(VIEWS)/ddb_channel_fast.lib: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,fast)

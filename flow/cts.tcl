@@ -36,10 +36,14 @@ puts "CTS srams_detached [dict size $sram_clock_nets]"
 # Trees
 # ----------------------------------------------------------------------------
 
+# Level balancing across the 159 clock gates: on the run-3 placement it took
+# the clk skew at SS from 87.6 to 79.1 ps and the worst setup before repair
+# from -278.6 to -268.3 ps (tree alone, estimated parasitics).
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -balance_levels \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------

@@ -29,9 +29,8 @@ switch -- $view {
     read_db $database
     set sdc_files [list $sdc_dir/$design_name.func.sdc]
     read_tree_constraints
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_spef $build_dir/6_final.spef
     if {$view eq "slow"} {
-      write_spef $views_dir/$design_name.spef
       write_sdc -no_timestamp $views_dir/$design_name.func.sdc
     }
     write_timing_model -library_name ${design_name}_$view $views_dir/${design_name}_$view.lib
@@ -41,7 +40,7 @@ switch -- $view {
     read_db $database
     set sdc_files [list $sdc_dir/$design_name.shift.sdc]
     read_tree_constraints
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    read_spef $build_dir/6_final.spef
     write_sdc -no_timestamp $views_dir/$design_name.shift.sdc
   }
   default {

@@ -8,6 +8,7 @@
 # estimated from their global routes or placement.
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow extract.tcl]
 
 set database [expr {[info exists ::env(ACCUMULATOR_DB)] ? $::env(ACCUMULATOR_DB) : "$build_dir/6_final.odb"}]
 set lanes 4
@@ -25,7 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_and_annotate $build_dir/accumulator_slack.spef {slow}
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+# Repairs the setup and hold misses that the extracted routes show, then
+# legalizes only the new and resized cells and reroutes only the nets whose
+# pins changed or moved. A database that meets timing at both corners
+# passes through unchanged.
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+
+load_corner_stage $build_dir/6_3_route.odb {slow fast}
+if {![grt::have_routes]} {
+  error "6_3_route.odb holds no global routes"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_3_route.spef
+}
+report_corner_summary 6_4_eco_before
+
+set block [ord::get_db_block]
+
+proc misses {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      incr count [llength [find_timing_paths -scenes $corner -path_delay $side \
+        -group_path_count 1 -slack_max 0]]
+    }
+  }
+  return $count
+}
+
+if {[misses] == 0} {
+  puts "ECO none: no setup or hold miss at either corner"
+  write_db $build_dir/6_4_eco.odb
+  exit
+}
+
+# Where every cell stands before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_hold_with_delay_cells 2
+
+# Only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO changed_cells [llength $changed]"
+
+# Nets on a new, resized or moved cell lose their wires and are routed anew
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO rerouted_nets [dict size $touched]"
+
+global_route -end_incremental
+detailed_route \
+  -output_drc $report_dir/6_4_eco.drc.rpt \
+  -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO"
+}
+write_db $build_dir/6_4_eco.odb
+
+extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
+report_corner_summary 6_4_eco
