@@ -136,7 +136,7 @@ clean-flow:
 # Clock tree, routing and layout
 # ============================================================================
 
-.PHONY: cts grt route eco final gds views signoff own-checks accumulator-slack \
+.PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack \
   scan-shift reset-xcheck slvt-share
 
 cts:   $(BUILD)/6_1_cts.odb
@@ -185,6 +185,12 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	$(call RUN_STAGE,flow/finish.tcl,6_final)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# Picture of the final layout
+final-image: $(REPORTS)/6_final.layout.png
+
+$(REPORTS)/6_final.layout.png: $(BUILD)/6_final.odb flow/final_image.tcl
+	$(call RUN_STAGE,flow/final_image.tcl,6_final_image)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -301,11 +307,15 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: $(BUILD)/6_final.gds views
+# The own checks and the sign-off run go side by side; the target fails if
+# either fails, once both have ended.
+signoff: $(BUILD)/6_final.gds views final-image
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/ddb_channel.toml --out build/signoff_full -j $(NUM_CORES) \
 	  2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	wait $$own || status=1; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 # ============================================================================

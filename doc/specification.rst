@@ -548,7 +548,34 @@ placement
 
 The read path captures the SRAM data into two slot registers behind the slice
 read multiplexer, so the pin channels hold only buffers. The outline is fixed
-at RTL freeze.
+at RTL freeze (section 5.9).
+
+5.9 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at commit 3b33bbc. Its last changes were made for this
+pass, each from a report: the bridge's reset-tail hold became a three-cycle
+history (four-state reset run on the global-route netlist of run 3), and the
+reader's phase got one kept copy for each lane's slice-field selection
+(setup miss of 27.3 ps after global route in run 3). Later RTL changes need
+a reason from a report, a review or a failing test.
+
+The outline below is stated for fixing as a limit. The utilization is the
+frozen netlist's standard cells and SRAMs over the core, as the floorplan
+stage of run 4 reports it.
+
+=============================== ==========================================
+Item                            Frozen
+=============================== ==========================================
+Die width                       215.055 um
+Die height                      143.370 um
+Die area                        30,832.4 um2
+Core                            210.708 x 139.050 um (29,299.0 um2)
+Synthesized netlist             72,670 cells, 9,786 um2 of standard cells
+                                and 5,618 um2 of SRAMs (run 4 synthesis)
+Utilization at floorplan        52.97% (9,900.5 um2 of cells after tie and
+                                floorplan insertion, and the SRAMs)
+=============================== ==========================================
 
 6 Clock and power
 =================

@@ -26,7 +26,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_and_annotate $build_dir/accumulator_slack.spef {slow}
+  # The final stage's extraction where it belongs to this database
+  set spef [file rootname $database].spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    extract_and_annotate $build_dir/accumulator_slack.spef {slow}
+  }
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
