@@ -10,6 +10,7 @@ OPENROAD    ?= openroad
 PYTHON      ?= python3
 NUM_CORES   ?= 8
 ROUTE_CORES ?= 12
+ECO_SKIP    ?= 0
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
@@ -158,7 +159,7 @@ $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP))
 
 $(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
 	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -177,7 +178,7 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 
 # The timing ECO on the routed database; unchanged where timing is met
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
-	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) \
+	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) \
 	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
 
 # Fill, the final database, its DEF and its netlist

@@ -32,6 +32,14 @@ proc misses {} {
   return $count
 }
 
+# ECO_SKIP=1 passes the database through with its misses, for a run that
+# is to reach sign-off without the ECO's second detailed route.
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
+  puts "ECO skipped by ECO_SKIP=1 with [misses] corner and side(s) missing timing"
+  write_db $build_dir/6_4_eco.odb
+  exit
+}
+
 if {[misses] == 0} {
   puts "ECO none: no setup or hold miss at either corner"
   write_db $build_dir/6_4_eco.odb
