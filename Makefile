@@ -224,12 +224,12 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 	  -rd in_def=$(realpath $(BUILD))/6_final.def \
 	  -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" \
-	  -rd out_file=$(realpath $(BUILD))/6_final.gds.new \
+	  -rd out_file=$(realpath $(BUILD))/6_final.new.gds \
 	  -rd tech_file=$(realpath $(BUILD))/6_final.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_final_gds.log
 	! grep '^Warning:' $(LOGS)/6_final_gds.log | grep -v 'DEF UNITS does not match'
-	mv $@.new $@
+	mv $(BUILD)/6_final.new.gds $@
 
 # ============================================================================
 # Hand-off views

@@ -14,6 +14,8 @@ setup slack at SS 0.63 V 100 C with 5% OCV and 27 ps uncertainty, from the
 flow's own report of the stage reached. Placement-stage figures use ideal
 clocks and placement parasitics, so hold is not yet judged there. Area is
 ``report_design_area`` (standard cells and SRAMs) at the stage reached.
+From run 4 on, slack and hold are the sign-off run's worst over its corners
+(hold at SS), and DRC is the router's count after detailed routing.
 
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 #  Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
@@ -21,6 +23,7 @@ clocks and placement parasitics, so hold is not yet judged there. Area is
 1  2026-12-22   d0d5269 placement       -83.6     -307.5    n/a    n/a      n/a not kept
 2  2026-12-22   cfd5d71 placement       +0.4      0         n/a    n/a      n/a 16,879 (58%)
 3  2026-12-22   cfd5d71 global route    -27.3     -181.2    0      0        n/a 18,775 (64%)
+4  2026-12-23   3b33bbc GDS, sign-off   -20.7     -85.3     -16.1  0        0   18,184 (62%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -29,3 +32,4 @@ clocks and placement parasitics, so hold is not yet judged there. Area is
 * Run 1: ``01_placement.rst``
 * Run 2: ``02_placement.rst``
 * Run 3: ``03_clock_tree_global_route.rst``
+* Run 4: ``04_route_signoff.rst``

@@ -78,23 +78,55 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between hclk and clk flops"
 
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; the bridge serves every transfer on its own, so HTRANS[1] alone decides whether one starts"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
 # Bump sites on the M9 straps, 50 um apart for each rail and staggered
-# between the rails, as build/flow/reports/3_pdn.bumps.rpt lists them.
+# between the rails, as build/flow/reports/3_pdn.bumps.rpt lists their
+# centres. Each bump is a 16 um pad that lands on the one M9 strap of its
+# rail beneath it, so each site feeds the strap at five points 4 um apart
+# along the pad, from 8 um below its centre to 8 um above it, kept on the
+# die.
 [power]
 sources.VDD = [
-  ["M9", 20.660, 15.000], ["M9", 20.660, 65.000], ["M9", 20.660, 115.000],
-  ["M9", 70.660, 15.000], ["M9", 70.660, 65.000], ["M9", 70.660, 115.000],
-  ["M9", 120.660, 15.000], ["M9", 120.660, 65.000], ["M9", 120.660, 115.000],
-  ["M9", 170.660, 15.000], ["M9", 170.660, 65.000], ["M9", 170.660, 115.000],
+  ["M9", 20.660, 7.000], ["M9", 20.660, 11.000], ["M9", 20.660, 15.000], ["M9", 20.660, 19.000],
+  ["M9", 20.660, 23.000], ["M9", 20.660, 57.000], ["M9", 20.660, 61.000], ["M9", 20.660, 65.000],
+  ["M9", 20.660, 69.000], ["M9", 20.660, 73.000], ["M9", 20.660, 107.000], ["M9", 20.660, 111.000],
+  ["M9", 20.660, 115.000], ["M9", 20.660, 119.000], ["M9", 20.660, 123.000], ["M9", 70.660, 7.000],
+  ["M9", 70.660, 11.000], ["M9", 70.660, 15.000], ["M9", 70.660, 19.000], ["M9", 70.660, 23.000],
+  ["M9", 70.660, 57.000], ["M9", 70.660, 61.000], ["M9", 70.660, 65.000], ["M9", 70.660, 69.000],
+  ["M9", 70.660, 73.000], ["M9", 70.660, 107.000], ["M9", 70.660, 111.000], ["M9", 70.660, 115.000],
+  ["M9", 70.660, 119.000], ["M9", 70.660, 123.000], ["M9", 120.660, 7.000], ["M9", 120.660, 11.000],
+  ["M9", 120.660, 15.000], ["M9", 120.660, 19.000], ["M9", 120.660, 23.000], ["M9", 120.660, 57.000],
+  ["M9", 120.660, 61.000], ["M9", 120.660, 65.000], ["M9", 120.660, 69.000], ["M9", 120.660, 73.000],
+  ["M9", 120.660, 107.000], ["M9", 120.660, 111.000], ["M9", 120.660, 115.000], ["M9", 120.660, 119.000],
+  ["M9", 120.660, 123.000], ["M9", 170.660, 7.000], ["M9", 170.660, 11.000], ["M9", 170.660, 15.000],
+  ["M9", 170.660, 19.000], ["M9", 170.660, 23.000], ["M9", 170.660, 57.000], ["M9", 170.660, 61.000],
+  ["M9", 170.660, 65.000], ["M9", 170.660, 69.000], ["M9", 170.660, 73.000], ["M9", 170.660, 107.000],
+  ["M9", 170.660, 111.000], ["M9", 170.660, 115.000], ["M9", 170.660, 119.000], ["M9", 170.660, 123.000],
 ]
 sources.VSS = [
-  ["M9", 8.160, 40.000], ["M9", 8.160, 90.000], ["M9", 8.160, 140.000],
-  ["M9", 58.160, 40.000], ["M9", 58.160, 90.000], ["M9", 58.160, 140.000],
-  ["M9", 108.160, 40.000], ["M9", 108.160, 90.000], ["M9", 108.160, 140.000],
-  ["M9", 158.160, 40.000], ["M9", 158.160, 90.000], ["M9", 158.160, 140.000],
-  ["M9", 208.160, 40.000], ["M9", 208.160, 90.000], ["M9", 208.160, 140.000],
+  ["M9", 8.160, 32.000], ["M9", 8.160, 36.000], ["M9", 8.160, 40.000], ["M9", 8.160, 44.000],
+  ["M9", 8.160, 48.000], ["M9", 8.160, 82.000], ["M9", 8.160, 86.000], ["M9", 8.160, 90.000],
+  ["M9", 8.160, 94.000], ["M9", 8.160, 98.000], ["M9", 8.160, 132.000], ["M9", 8.160, 136.000],
+  ["M9", 8.160, 140.000], ["M9", 58.160, 32.000], ["M9", 58.160, 36.000], ["M9", 58.160, 40.000],
+  ["M9", 58.160, 44.000], ["M9", 58.160, 48.000], ["M9", 58.160, 82.000], ["M9", 58.160, 86.000],
+  ["M9", 58.160, 90.000], ["M9", 58.160, 94.000], ["M9", 58.160, 98.000], ["M9", 58.160, 132.000],
+  ["M9", 58.160, 136.000], ["M9", 58.160, 140.000], ["M9", 108.160, 32.000], ["M9", 108.160, 36.000],
+  ["M9", 108.160, 40.000], ["M9", 108.160, 44.000], ["M9", 108.160, 48.000], ["M9", 108.160, 82.000],
+  ["M9", 108.160, 86.000], ["M9", 108.160, 90.000], ["M9", 108.160, 94.000], ["M9", 108.160, 98.000],
+  ["M9", 108.160, 132.000], ["M9", 108.160, 136.000], ["M9", 108.160, 140.000], ["M9", 158.160, 32.000],
+  ["M9", 158.160, 36.000], ["M9", 158.160, 40.000], ["M9", 158.160, 44.000], ["M9", 158.160, 48.000],
+  ["M9", 158.160, 82.000], ["M9", 158.160, 86.000], ["M9", 158.160, 90.000], ["M9", 158.160, 94.000],
+  ["M9", 158.160, 98.000], ["M9", 158.160, 132.000], ["M9", 158.160, 136.000], ["M9", 158.160, 140.000],
+  ["M9", 208.160, 32.000], ["M9", 208.160, 36.000], ["M9", 208.160, 40.000], ["M9", 208.160, 44.000],
+  ["M9", 208.160, 48.000], ["M9", 208.160, 82.000], ["M9", 208.160, 86.000], ["M9", 208.160, 90.000],
+  ["M9", 208.160, 94.000], ["M9", 208.160, 98.000], ["M9", 208.160, 132.000], ["M9", 208.160, 136.000],
+  ["M9", 208.160, 140.000],
 ]
