@@ -11,8 +11,8 @@ GLANDON-DDB Channel Integration Notes
 
 ``ddb_channel`` is a flat hard block on ASAP7, placed eight times on the
 image-processing ASIC, once for each 256-pixel strip of the scan swath. It
-holds eight ``fakeram_256x64`` SRAMs. Its core is planned at about 195 x 130
-um, and the exact outline is fixed at RTL freeze. Ports, registers and
+holds eight ``fakeram_256x64`` SRAMs. Its outline, stated at RTL freeze, is
+215.055 x 143.370 um (specification, section 5.9). Ports, registers and
 behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification. Figures marked
 "not yet measured" are filled in from the named run once it has been made.
@@ -28,8 +28,8 @@ View                  File                            Content
 ===================== =============================== =====================================
 GDS                   ``ddb_channel.gds``             full layout, SRAMs merged
 LEF abstract          ``ddb_channel.lef``             outline, pins, obstructions M1 to M9
-Liberty, slow         ``ddb_channel_ss.lib``          SS, 0.63 V, 100 C, func mode
-Liberty, fast         ``ddb_channel_ff.lib``          FF, 0.77 V, 0 C, func mode
+Liberty, slow         ``ddb_channel_slow.lib``        SS, 0.63 V, 100 C, func mode
+Liberty, fast         ``ddb_channel_fast.lib``        FF, 0.77 V, 0 C, func mode
 Netlist               ``ddb_channel.v``               final netlist with scan
 Parasitics            ``ddb_channel.spef``            extracted from the routed block
 Constraints, func     ``ddb_channel.func.sdc``        functional mode
@@ -97,16 +97,18 @@ the block is the AHB-Lite bridge. The chip balances its own tree against the
 insertion delays of the block, which the Liberty views carry. The clocks and
 their figures are listed below.
 
-======= ====== =========== =========== ==================== ====================
-Clock   Pin    func        shift       Insertion delay      Skew
-======= ====== =========== =========== ==================== ====================
-clk     west   0.889 ns    5.0 ns      not yet measured     not yet measured
-hclk    east   2.5 ns      5.0 ns      not yet measured     not yet measured
-======= ====== =========== =========== ==================== ====================
+======= ====== =========== =========== ========================= =====================
+Clock   Pin    func        shift       Insertion delay           Skew
+======= ====== =========== =========== ========================= =====================
+clk     west   0.889 ns    5.0 ns      405.7 ps SS, 231.9 ps FF  89.6 ps SS, 50.1 FF
+hclk    east   2.5 ns      5.0 ns      85.0 ps SS, 49.0 ps FF    9.9 ps SS, 7.0 FF
+======= ====== =========== =========== ========================= =====================
 
 The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew.
-The measured figures come from the signoff timing check (``clock_latency_ns``
-and ``clock_skew_ns``) of the final block.
+The figures above are the mean insertion delay and the spread of arrivals at
+the registers, from the final stage of run 4 on the extracted layout
+(``build/flow/reports/6_final.arrivals.rpt``); the ``clk`` tree is not yet
+at its aim.
 
 5 Reset and start-up
 ====================
@@ -154,8 +156,11 @@ mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 200 MHz.
 ``test_mode`` selects the raw reset inputs in place of the synchronized ones,
 and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. The length and
-inversion of each chain are given by the scan stage's report and are not yet
-measured.
+inversion of each chain are given by the scan stage's report: in run 4,
+eight chains of 1,694 to 1,696 flip-flops with two lockup latches; each
+scan flip-flop passes its data on inverted from QN, so a chain of odd length
+inverts. Each chain was shifted end to end on the final netlist by
+``make scan-shift``.
 
 8 Power and IR drop
 ===================
@@ -174,8 +179,16 @@ power and drop figures are listed below.
 ===================== ==================== ======================================
 Figure                Value                Source
 ===================== ==================== ======================================
-Power, workload       not yet measured     signoff power check, ``power_mw``
+Power, workload       104.11 mW            signoff power check, ``power_mw``, run 4
 SRAM power            2.5 mW each          assumption
-Static drop, VDD      not yet measured     signoff ir check, ``ir_drop_pct``
-Static drop, VSS      not yet measured     signoff ir check, ``ir_drop_pct``
+Static drop, VDD      1.77% (12.4 mV)      signoff ir check, run 4
+Static drop, VSS      2.55% (17.9 mV)      signoff ir check, run 4
 ===================== ==================== ======================================
+
+Each bump site is taken as a 16 um pad on the one M9 strap of its rail
+beneath it, fed at five points 4 um apart along the pad. Fed at a single
+point a bump, the same layout dropped 3.78% on VDD (at the east edge, 42 um
+beyond the last VDD column) and 5.81% on VSS (at the south edge, 34 um below
+the first VSS row), run 4. A chip whose bumps touch the straps over less
+than 16 um, or whose bump array leaves the block's east and south edges
+further from a bump, must budget the larger figures.

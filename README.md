@@ -22,12 +22,15 @@ block.
 ## Status
 
 Not signed off. Run 4 took the frozen RTL to a routed GDS and made the whole
-`signoff run` in both modes (func and shift) at every corner; its misses are
-listed below and in `signoff/pending`. The RTL is frozen at commit 3b33bbc
+`signoff run` in both modes (func and shift) at every corner, twice; the
+recorded run ended SIGNOFF FAIL with 24 checks passed, ir failing only on
+its stale pending row (since removed), and rtl, slack and electrical open.
+Its misses are listed below and in `signoff/pending`. The RTL is frozen at commit 3b33bbc
 (specification, section 5.9), with the outline 215.055 x 143.370 um
 (30,832.4 um2) at 52.97% utilization of the frozen netlist. The figures
-below come from that RTL, the flow of commit 4b92aba with ECO_SKIP=1, and
-the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
+below come from that RTL, the flow as committed in d6d84d0 (`make signoff
+ECO_SKIP=1`), the sign-off configuration of the commit that adds
+`runs/signoff.csv`, and the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
 
 ## Targets and results
 
@@ -45,7 +48,7 @@ the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
 | Starting utilization | 53% | 52.97% | run 4 |
 | Region density | at most 55% at the start | 51.0% worst, at global placement | run 2 |
 | Cells | 53,000 planned, 106,000 ceiling | 72,670 at synthesis, 85,746 routed (fillers excluded) | run 4 |
-| Static IR drop | at most 3% per rail | VDD 3.78%, VSS 5.81% with one source point a bump (first whole run); five points along each 16 um pad in the recorded run | run 4, signoff ir check |
+| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 2.55%, each bump fed along its 16 um pad (3.78% and 5.81% fed at one point a bump) | run 4, signoff ir check |
 | Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 4 |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | signoff coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 18 and 107) | signoff mutants check |
@@ -64,13 +67,15 @@ the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
   lockup latches, clock tree with the SRAM clocks hung on the register tree,
   repair at both corners, global route without overflow, detailed route with
   0 violations (run 4), fill, GDS and hand-off views.
-- Sign-off checks passed in the first whole run of run 4: lock, design,
+- Sign-off checks passed in the recorded whole run of run 4: lock, design,
   bench, coverage, mutants, gatesim (synthesized and final netlists, three
-  random starts and all ones), size, equiv, crossings, placement, macros,
-  grid, routing, antenna (the kit has no antenna rules), power, drc (the
-  deck ran on 66 of the die's 330 windows), lvs, corners, parasitics,
-  clocks, sdc, constrained, exceptions and goals; frozen, rebuilt, levels
-  and faults had nothing to judge.
+  random starts and all ones), size, equiv, structure, crossings,
+  placement, macros, grid, routing, power, drc (the deck ran on 66 of the
+  die's 330 windows, as the tool samples them), lvs, corners, parasitics,
+  clocks, sdc, constrained, exceptions and goals; ir passed within 3% (its
+  stale pending row was then removed); frozen, antenna (the kit has no
+  antenna rules), rebuilt, levels and faults had nothing to judge.
+  `runs/signoff.csv` holds its figures.
 - Own checks on the final netlist of run 4: scan shift through all eight
   chains, four-state reset run (0 unknown control samples), SLVT share,
   accumulator-loop report.
@@ -100,19 +105,17 @@ the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
   reset (hidden by the minimum reset length) and the bridge's write-data
   age wrapping while a launch waits, which reloads the write data while an
   AHB-Lite master must hold it stable.
-- Static IR drop over 3% with one source point a bump: VDD 3.78% at the
-  east edge, 42 um beyond the last VDD column of bumps, and VSS 5.81% at the
-  south edge, 34 um below the first VSS row.
+- Static IR drop depends on how the bumps land: within 3% with each bump
+  fed along its 16 um pad (1.77% and 2.55%), over it when fed at one point
+  a bump (VDD 3.78% at the east edge, 42 um beyond the last VDD column, and
+  VSS 5.81% at the south edge, 34 um below the first VSS row). The bump
+  array is not centred on the block; the integration notes give both
+  figures.
 - The `rtl` check: 180 of 13,624 registers' and 48 of 600 SRAM inputs' next
   states differ from the RTL, with 37 RTL registers and 27 netlist registers
   left without a partner after synthesis merged or removed them. It is not
   yet shown that every difference follows from those; gatesim and equiv
   pass.
-- `structure` listed `htrans[0]` as an unread input; it is now under
-  `[[allow]]` with its reason (AHB-Lite HTRANS[0] only tells SEQ from
-  NONSEQ).
-- `runs/signoff.csv` comes from the recorded run named in
-  `runs/04_route_signoff.rst`.
 
 ## Use
 
