@@ -25,6 +25,14 @@ run then passed the routed database through the ECO stage unchanged
 (``make ... ECO_SKIP=1``), so the final database carries the misses of the
 routed one.
 
+The stages ran in the build folder in steps, not as one ``make signoff``
+from a clean checkout: ``make grt``, then ``make signoff`` (stopped in the
+ECO's reroute), then ``make -j4 signoff ECO_SKIP=1``, which stopped at the
+GDS because KLayout took no format from the name ``6_final.gds.new``. After
+that fix (commit d6d84d0) ``make gds`` wrote the GDS, the views had been
+written by the stopped make, and the own checks and the sign-off run were
+started by hand with the commands of the ``signoff`` target's recipe.
+
 2 Figures
 =========
 
