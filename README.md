@@ -82,6 +82,9 @@ ECO_SKIP=1`), the sign-off configuration of the commit that adds
 
 ## Open
 
+- One `make signoff` from a clean checkout has not yet been run: run 4 ran
+  the same stages in the build folder in steps (see its record), and the
+  default ECO stage's reroute takes as long as a full detailed route.
 - Setup misses by 20.7 ps at SS (9 endpoints), all at the reference unit's
   slice-field registers `u_reference/fields_issue`: the per-lane phase
   copies moved the start point but not the distance from the staging
