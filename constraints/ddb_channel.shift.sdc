@@ -28,6 +28,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: raw resets in place of the synchronized ones.
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift mode: the tester holds the compute reset released while it shifts.
+# With test_mode high, rst_n reaches the stream ports' gates without a
+# register; the shared bound of one functional period from rst_n cannot
+# also carry the 40% output budget of the 5 ns shift clock.
+set_case_analysis 1 [get_ports rst_n]
+
 source [file join [file dirname [info script]] ddb_channel.shared.sdc]
 
 # ----------------------------------------------------------------------------

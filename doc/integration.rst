@@ -152,7 +152,11 @@ carries scan data in shift mode.
 ======
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift
-mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 200 MHz.
+mode holds ``scan_en`` and ``test_mode`` high, holds ``rst_n`` released
+(high), and runs both clocks at 200 MHz. With ``test_mode`` high, ``rst_n``
+reaches the gates of ``img_ready``, ``ref_ready`` and ``rec_valid`` without a
+register, so the shift constraints time no path from ``rst_n``; the tester
+must not pulse it while it shifts.
 ``test_mode`` selects the raw reset inputs in place of the synchronized ones,
 and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. The length and

@@ -32,6 +32,11 @@ proc misses {} {
   return $count
 }
 
+# Pins over their slew or load limit
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # ECO_SKIP=1 passes the database through with its misses, for a run that
 # is to reach sign-off without the ECO's second detailed route.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
@@ -40,8 +45,9 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   exit
 }
 
-if {[misses] == 0} {
-  puts "ECO none: no setup or hold miss at either corner"
+puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
+if {[misses] == 0 && [electrical_misses] == 0} {
+  puts "ECO none: no setup, hold, slew or load miss at either corner"
   write_db $build_dir/6_4_eco.odb
   exit
 }
@@ -52,7 +58,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Slew and load first: in run 4 the routes of the pass-through bus crossed
+# the die on an INVx1 (u_thru/south_stage[154], 122 um, 34.6 fF of wire),
+# which global-route parasitics had put at 238 ps of slew and extraction at
+# 473 ps, against the library's 320 ps.
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_hold_with_delay_cells 2
 
@@ -108,3 +119,4 @@ write_db $build_dir/6_4_eco.odb
 
 extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
 report_corner_summary 6_4_eco
+puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
