@@ -12,44 +12,45 @@ squares at every pixel, one pixel per cycle. Pixels over the programmed
 threshold leave as 128-bit records. The block has eight 256x64 SRAMs, four
 pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
-![Final layout, run 4](runs/img/04_final_layout.png)
+![Final layout, run 5](runs/img/05_final_layout.png)
 
-The routed layout of run 4 is shown above (supply nets hidden): the SRAMs in
+The routed layout of run 5 is shown above (supply nets hidden): the SRAMs in
 two rows on the west side with the corridor between them, the pass-through
 column east of them and the lanes, solve unit and registers in the east
 block.
 
 ## Status
 
-Not signed off. Run 4 took the frozen RTL to a routed GDS and made the whole
-`signoff run` in both modes (func and shift) at every corner, twice; the
-recorded run ended SIGNOFF FAIL with 24 checks passed, ir failing only on
-its stale pending row (since removed), and rtl, slack and electrical open.
-Its misses are listed below and in `signoff/pending`. The RTL is frozen at commit 3b33bbc
-(specification, section 5.9), with the outline 215.055 x 143.370 um
-(30,832.4 um2) at 52.97% utilization of the frozen netlist. The figures
-below come from that RTL, the flow as committed in d6d84d0 (`make signoff
-ECO_SKIP=1`), the sign-off configuration of the commit that adds
-`runs/signoff.csv`, and the runs named in `runs/`. SS is 0.63 V and 100 C with 5% OCV.
+Not signed off. Run 5 rebuilt everything from a clean checkout of commit
+c7c2727 with `make signoff`, through GDS, views, the own checks and the
+whole `signoff run` in both modes (func and shift) at every corner. Its ECO
+stage was stopped in its reroute, which runs at the pace of a full detailed
+route, and `make signoff ECO_SKIP=1` in the same checkout went on from the
+routed database. The misses are listed below and in `signoff/pending`. The RTL
+is frozen at commit 3b33bbc (specification, section 5.9), with the outline
+215.055 x 143.370 um (30,832.4 um2) at 52.97% utilization of the frozen
+netlist. Unless a run is named, the figures below come from run 5 (flow and
+constraints of c7c2727). `runs/signoff.csv` still holds the recorded run of
+run 4. SS is 0.63 V and 100 C with 5% OCV.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1000 pixels per kcycle | 1000 | bench `test=workload`, signoff bench check |
-| Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check, run 4 |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | -20.7 ps (9 endpoints), routed and extracted | run 4, signoff slack check |
-| Fabric clock | 2.5 ns | no failing path | run 4, signoff slack check |
-| Hold at every corner | >= 0 | -16.1 ps at SS, -8.5 ps at FF | run 4, signoff slack check |
-| Clock insertion and skew | about 300 ps and 30 ps | clk 405.7 ps mean, 89.6 ps skew at SS | run 4 |
-| Accumulator-loop slack per lane | reported | worst +105.5 ps (lane 2 sum1), extracted | run 4, `make accumulator-slack` |
-| SLVT share | at most 25% | 13.4% of 81,996 cells | run 4, `make slvt-share` |
+| Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check, run 5 |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | -26.4 ps (11 endpoints), routed and extracted | run 5, signoff slack check |
+| Fabric clock | 2.5 ns | no failing path | run 5, signoff slack check |
+| Hold at every corner | >= 0 | -13.9 ps at SS, -7.9 ps at FF | run 5, signoff slack check |
+| Clock insertion and skew | about 300 ps and 30 ps | clk 406.6 ps mean, 90.0 ps skew at SS | run 5 |
+| Accumulator-loop slack per lane | reported | worst +105.5 ps (lane 2 sum1), extracted | run 5, `make accumulator-slack` |
+| SLVT share | at most 25% | 13.4% of 81,996 cells | run 5, `make slvt-share` |
 | Outline | 3:2, long edges north and south | 215.055 x 143.370 um | runs 2 to 4 |
-| Starting utilization | 53% | 52.97% | run 4 |
+| Starting utilization | 53% | 52.97% | runs 4 and 5 |
 | Region density | at most 55% at the start | 51.0% worst, at global placement | run 2 |
-| Cells | 53,000 planned, 106,000 ceiling | 72,670 at synthesis, 85,746 routed (fillers excluded) | run 4 |
-| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 2.55%, each bump fed along its 16 um pad (3.78% and 5.81% fed at one point a bump) | run 4, signoff ir check |
-| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 4 |
+| Cells | 53,000 planned, 106,000 ceiling | 72,670 at synthesis, 85,746 routed (fillers excluded) | runs 4 and 5 |
+| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 2.55%, each bump fed along its 16 um pad (3.78% and 5.81% fed at one point a bump) | run 5, signoff ir check |
+| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 5 |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | signoff coverage check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 18 and 107) | signoff mutants check |
 
@@ -66,42 +67,47 @@ ECO_SKIP=1`), the sign-off configuration of the commit that adds
 - Flow from synthesis to GDS (`flow/`, `Makefile`): scan in eight chains with
   lockup latches, clock tree with the SRAM clocks hung on the register tree,
   repair at both corners, global route without overflow, detailed route with
-  0 violations (run 4), fill, GDS and hand-off views.
-- Sign-off checks passed in the recorded whole run of run 4: lock, design,
-  bench, coverage, mutants, gatesim (synthesized and final netlists, three
-  random starts and all ones), size, equiv, structure, crossings,
-  placement, macros, grid, routing, power, drc (the deck ran on 66 of the
-  die's 330 windows, as the tool samples them), lvs, corners, parasitics,
-  clocks, sdc, constrained, exceptions and goals; ir passed within 3% (its
-  stale pending row was then removed); frozen, antenna (the kit has no
-  antenna rules), rebuilt, levels and faults had nothing to judge.
-  `runs/signoff.csv` holds its figures.
-- Own checks on the final netlist of run 4: scan shift through all eight
+  0 violations (runs 4 and 5), fill, GDS and hand-off views.
+- `make signoff` from a clean checkout (run 5, commit c7c2727): synthesis to
+  detailed route in one invocation, then, with the ECO stage passed through
+  (`ECO_SKIP=1`), GDS, views, own checks and the whole sign-off run in both
+  modes at every corner.
+- Shift mode: `rst_n` is held released while the tester shifts, which
+  removed run 4's 1.57 ns output miss from `rst_n` to `img_ready` (run 5).
+- Sign-off checks passed in run 5's whole run: lock, placement, size,
+  structure, grid, design, equiv, parasitics, corners, crossings, lvs,
+  macros, coverage, power, bench, ir (1.77% VDD, 2.55% VSS), routing,
+  gatesim, exceptions, constrained, clocks, sdc, drc (the deck ran on 66 of
+  the die's 330 windows, as the tool samples them), mutants and goals.
+  frozen, antenna (the kit has no antenna rules), rebuilt, levels and
+  faults had nothing to judge.
+- Own checks on the final netlist of run 5: scan shift through all eight
   chains, four-state reset run (0 unknown control samples), SLVT share,
   accumulator-loop report.
 
 ## Open
 
-- One `make signoff` from a clean checkout has not yet been run: run 4 ran
-  the same stages in the build folder in steps (see its record), and the
-  default ECO stage's reroute takes as long as a full detailed route.
-- Setup misses by 20.7 ps at SS (9 endpoints), all at the reference unit's
-  slice-field registers `u_reference/fields_issue`: the per-lane phase
-  copies moved the start point but not the distance from the staging
-  registers.
-- Hold misses by 16.1 ps at SS and 8.5 ps at FF, on `scan_in[7]` to the
-  first flop of its chain and on 26 routed endpoints at FF.
-- In shift mode the path from `rst_n` to `img_ready` (the test-mode reset
-  bypass through the output gating) misses its output budget by 1.57 ns.
-- Max transition after routing: 105 pins over 0.32 ns at SS (worst 0.473 ns
-  on `u_thru/thru_out[154]`), 47 at TT and 55 at FF.
-- The ECO stage (`flow/eco.tcl`) found fixes for the setup and hold misses
-  (5 threshold-voltage swaps, 36 hold buffers, 139 nets), but its detailed
-  route ran at the pace of a full two-hour route and was stopped; run 4
-  passed the routed database through it unchanged (`ECO_SKIP=1`). Slew
-  repair is not yet part of it.
+- Setup misses by 26.4 ps at SS (11 endpoints, run 5), all at the
+  reference unit's slice-field registers `u_reference/fields_issue`. Each
+  per-lane phase copy reaches its about 330 selects through a chain of
+  slew buffers. Gain buffering at placement shortened that path by 209 ps
+  in a trial, at 4.6% more area (run 5's record, section 8).
+- Hold misses by 13.9 ps at SS and 7.9 ps at FF, on `scan_in[7]` to the
+  first flop of its chain and on 20 routed endpoints at FF (run 5).
+- Max transition after routing: 93 pins over 0.32 ns at SS (worst 0.473 ns
+  on `u_thru/thru_out[154]`), 47 at TT and 55 at FF (run 5). These long
+  nets extract at up to twice their global-route slew.
+- The ECO stage (`flow/eco.tcl`) repairs all three on its estimates (38
+  nets buffered for slew, setup +0.6 ps, hold +2.0 ps with 59 buffers), but
+  OpenROAD's detailed route sweeps the whole die again. In run 5 it left
+  2,551 violations after a 30-minute first iteration and was stopped, so
+  the final database carries the routed database's misses.
+- The `record` check fails: `runs/signoff.csv` holds run 4's recorded run,
+  and run 5's figures differ (one more exception from the shift
+  constraints, setup slack -26.4 ps for -1.57 ns). `signoff run --record`
+  has not been repeated.
 - The clk tree is about 100 ps longer and three times more skewed than
-  planned (405.7 ps mean and 89.6 ps skew at SS against 300 and 30).
+  planned (406.6 ps mean and 90.0 ps skew at SS against 300 and 30, run 5).
 - The corridor reaches 55.4% density after timing repair at placement (51.0%
   at global placement, where the limit is judged; run 2).
 - Two mutants survive that no port can show: a lane clock-gate enable during
@@ -115,10 +121,18 @@ ECO_SKIP=1`), the sign-off configuration of the commit that adds
   array is not centred on the block; the integration notes give both
   figures.
 - The `rtl` check: 180 of 13,624 registers' and 48 of 600 SRAM inputs' next
-  states differ from the RTL, with 37 RTL registers and 27 netlist registers
-  left without a partner after synthesis merged or removed them. It is not
-  yet shown that every difference follows from those; gatesim and equiv
-  pass.
+  states differ from the RTL (runs 4 and 5). A cone analysis of both netlists, not
+  a proof, found that each differing point reads a register that synthesis
+  merged with an equal one, the bridge state machine that Yosys recoded
+  one-hot, or the `completed_rows` array that it widened. The check pairs
+  those wrongly or not at all. No register was moved, and listing them as
+  retimed made the result worse. Keeping them through synthesis needs RTL
+  changes. gatesim and equiv pass.
+- Nineteen flip-flops do nothing: the top byte of the bridge's held and
+  access write data (`ddb_regs` reads bits 23 to 0) and three bits of the
+  reference unit's entry registers (`first_entry`, `second_entry`,
+  `output_entry[402]`), which hierarchical synthesis keeps. They only cost
+  area.
 
 ## Use
 
