@@ -11,6 +11,7 @@ PYTHON      ?= python3
 NUM_CORES   ?= 8
 ROUTE_CORES ?= 12
 ECO_SKIP    ?= 0
+ECO_MODE    ?= swap
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
@@ -159,7 +160,7 @@ $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP))
+	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE))
 
 $(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
 	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -176,9 +177,12 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) \
 	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
 
-# The timing ECO on the routed database; unchanged where timing is met
+# The timing ECO on the routed database; unchanged where timing is met.
+# ECO_MODE=swap (default) changes only LVT and SLVT flavours and keeps every
+# wire; ECO_MODE=reroute repairs with new cells and reroutes (a full
+# detailed route's time, see flow/eco.tcl).
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
-	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) \
+	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE) \
 	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
 
 # Fill, the final database, its DEF and its netlist

@@ -577,6 +577,28 @@ Utilization at floorplan        52.97% (9,900.5 um2 of cells after tie and
                                 floorplan insertion, and the SRAMs)
 =============================== ==========================================
 
+5.10 RTL changes after the freeze
+---------------------------------
+
+Each change after the freeze names the report it comes from.
+
+- Slice-field selection (``ddb_image_buffer``, ``ddb_reference``): the
+  reader's phase has four kept copies for each lane, and the reference unit
+  four kept copies of its buffer select for each lane, each copy selecting 12
+  of the lane's 48 field bits. ``issue_phase_lane`` widens from 2 to 8 bits a
+  lane. Reason: the setup report of run 5 at SS, whose 11 missing endpoints
+  are all ``u_reference/fields_issue`` (worst -26.4 ps), launched from the
+  one phase copy of a lane (about 330 select inputs behind a chain of nine
+  buffers) or from ``read_buffer`` (576 select inputs, -9.2 ps).
+- Bridge state register (``ddb_ahb_bridge``): ``fsm_encoding = "none"``
+  keeps the state binary as written. Reason: the rtl check of runs 4 and 5
+  lists the bridge state among the registers whose next state it could not
+  pair with the RTL's, after Yosys recoded it one-hot.
+
+The outline of section 5.9 stands. The changes add 52 um2 of standard cells
+at synthesis (15,456.6 um2 for 15,404.3, SRAMs included, in the synthesis
+reports of run 5 and of this change).
+
 6 Clock and power
 =================
 

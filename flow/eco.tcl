@@ -2,10 +2,24 @@
 # eco.tcl  Timing ECO on the routed database
 # ============================================================================
 
-# Repairs the setup and hold misses that the extracted routes show, then
-# legalizes only the new and resized cells and reroutes only the nets whose
-# pins changed or moved. A database that meets timing at both corners
-# passes through unchanged.
+# Two modes, chosen by ECO_MODE:
+#
+# swap (the default) changes only threshold-voltage flavours between the
+# LVT and SLVT masters of a cell. Both flavours share one footprint and one
+# pin geometry, so no cell moves and no wire changes: the routed database
+# stays routed as it is. Setup misses at the slow corner and slew misses get
+# SLVT on their data-path cells and drivers; hold misses get LVT on their
+# data-path cells where the setup slack through the cell allows it. What
+# footprint-preserving swaps cannot mend is reported and left.
+#
+# reroute repairs with repair_design, repair_timing and hold buffers, then
+# legalizes the new and resized cells and reroutes the nets whose pins
+# changed or moved. OpenROAD's detailed router sweeps the whole die again
+# for that (run 5: 30 minutes for its first iteration at 86,000 cells,
+# 2,551 violations, and 1,455 at 90% of the second), so it costs about a
+# full detailed route.
+#
+# A database that meets timing at both corners passes through unchanged.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
@@ -49,6 +63,23 @@ puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses
 if {[misses] == 0 && [electrical_misses] == 0} {
   puts "ECO none: no setup, hold, slew or load miss at either corner"
   write_db $build_dir/6_4_eco.odb
+  exit
+}
+
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
+if {$eco_mode ni {swap reroute}} {
+  error "ECO_MODE must be swap or reroute, not $eco_mode"
+}
+puts "ECO mode $eco_mode"
+
+if {$eco_mode eq "swap"} {
+  source [file join [file dirname [info script]] eco_swap.tcl]
+  eco_swap_all
+  puts "ECO changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
+  puts "ECO rerouted_nets 0"
+  write_db $build_dir/6_4_eco.odb
+  report_corner_summary 6_4_eco
+  puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
   exit
 }
 

@@ -37,9 +37,13 @@ report_corner_summary 6_2_grt_before_repair
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells 5
+# Margins for what routing and extraction take away. From global route to
+# the extracted route, run 5 lost 19.5 ps of setup on its worst path and 19
+# ps of hold on scan_in[7] (5 ps of margin then, -13.9 ps at sign-off).
+# Nets over 80 um get repeaters, as at placement.
+repair_design -max_wire_length 80
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_hold_with_delay_cells 20
 
 # Legalize the new and resized cells and reroute only their nets
 global_route -start_incremental

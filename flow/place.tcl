@@ -166,8 +166,12 @@ close $channel
 # Repair at the slow corner
 # ----------------------------------------------------------------------------
 
+# Nets over 80 um get repeaters. In run 5 every slew miss of the pass-through
+# and reference staging after routing was a net of 92 to 127 um (half
+# perimeter) on an INVx1 or a scan flop's QN, whose extracted slew came out
+# up to twice its global-route estimate (up to 473 ps for 320).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 80
 
 # Read again for the case analysis and the lockup latch exceptions, which
 # need the stitched chains.

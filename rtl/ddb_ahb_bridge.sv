@@ -45,6 +45,10 @@ module ddb_ahb_bridge (
   logic          acknowledge_sync;
   logic          transfer;
   logic          launch_allowed;
+  // Binary as written: a one-hot recoding by synthesis left the state
+  // register without a partner in the RTL-to-netlist comparison of the
+  // sign-off run (runs 4 and 5).
+  (* fsm_encoding = "none" *)
   bridge_state_t state;
   bridge_state_t state_next;
   logic          request;

@@ -161,7 +161,7 @@ module ddb_channel #(
   logic        reference_group_ready;
   logic        issue_request;
   logic [1:0]  issue_phase;
-  logic [2*LANES-1:0] issue_phase_lane;
+  logic [8*LANES-1:0] issue_phase_lane;
   logic [11:0] issue_row;
   logic [5:0]  issue_group;
   logic        issue_frame_start;

@@ -24,7 +24,7 @@ module ddb_image_buffer #(
   input  logic        reference_group_ready,
   output logic        issue_request,
   output logic [1:0]  issue_phase,
-  output logic [2*LANES-1:0] issue_phase_lane,
+  output logic [8*LANES-1:0] issue_phase_lane,
   output logic [11:0] issue_row,
   output logic [5:0]  issue_group,
   output logic        issue_frame_start,
@@ -465,25 +465,29 @@ module ddb_image_buffer #(
 
   assign issue_phase       = reader_phase;
 
-  // One copy of the phase for each lane's slice-field selection in the
-  // reference unit. The single phase register drove all 192 select inputs
-  // and missed setup by 27.3 ps after global routing (run 3 of the flow).
-  // The copies count as reader_phase does and are kept apart from it and
-  // from each other, since synthesis would otherwise merge the equal
-  // registers back into one.
-  logic [1:0] phase_copy [LANES];
+  // Four copies of the phase for each lane's slice-field selection in the
+  // reference unit, each selecting 12 of the lane's 48 field bits. The single
+  // phase register drove all 192 select inputs and missed setup by 27.3 ps
+  // after global routing (run 3 of the flow); one copy a lane still drove
+  // about 330 select inputs through a chain of nine slew buffers and missed
+  // setup by 26.4 ps after routing (run 5). The copies count as reader_phase
+  // does and are kept apart from it and from each other, since synthesis
+  // would otherwise merge the equal registers back into one.
+  localparam int PHASE_COPIES = 4;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_phase_copy
+  logic [1:0] phase_copy [LANES * PHASE_COPIES];
+
+  for (genvar copy = 0; copy < LANES * PHASE_COPIES; copy++) begin : g_phase_copy
     (* keep *)
     always_ff @(posedge sequencer_clock) begin
       if (reset) begin
-        phase_copy[lane] <= 2'd0;
+        phase_copy[copy] <= 2'd0;
       end else if (reader_active) begin
-        phase_copy[lane] <= phase_copy[lane] + 2'd1;
+        phase_copy[copy] <= phase_copy[copy] + 2'd1;
       end
     end
 
-    assign issue_phase_lane[2 * lane +: 2] = phase_copy[lane];
+    assign issue_phase_lane[2 * copy +: 2] = phase_copy[copy];
   end
 
   assign issue_row         = reader_row;

@@ -17,7 +17,7 @@ module ddb_reference #(
 
   input  logic                  issue_request,
   input  logic [1:0]            issue_phase,
-  input  logic [2*LANES-1:0]    issue_phase_lane,
+  input  logic [8*LANES-1:0]    issue_phase_lane,
   input  logic [11:0]           issue_row,
   input  logic [5:0]            issue_group,
   input  logic                  issue_frame_start,
@@ -169,15 +169,38 @@ module ddb_reference #(
   // Slice field selection
   // ==========================================================================
 
-  // In phase s lane l takes a_s, b_s and r_s of pixel l of the group; each
-  // lane reads its own copy of the phase
+  // In phase s lane l takes a_s, b_s and r_s of pixel l of the group. Each
+  // 12-bit quarter of a lane's fields reads its own copy of the phase and of
+  // the buffer select: one copy a lane drove about 330 select inputs, and
+  // read_buffer 576, and both missed setup at fields_issue after routing
+  // (run 5). The copies toggle as read_buffer does and are kept apart from
+  // it and from each other, since synthesis would otherwise merge them.
+  localparam int FIELD_COPIES = 4;
+
+  logic [LANES*FIELD_COPIES-1:0] read_buffer_copy;
+
+  for (genvar copy = 0; copy < LANES * FIELD_COPIES; copy++) begin : g_read_buffer_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_buffer_copy[copy] <= 1'b0;
+      end else if (release_group) begin
+        read_buffer_copy[copy] <= ~read_buffer_copy[copy];
+      end
+    end
+  end
+
   logic [48*LANES-1:0] selected_fields;
   logic [GRAM_WIDTH-1:0] selected_gram;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      selected_fields[48 * lane +: 48] = staged_beat[read_buffer * LANES + lane][48 * issue_phase_lane[2 * lane +: 2] +: 48];
-      selected_gram[96 * lane +: 96]   = staged_beat[read_buffer * LANES + lane][287:192];
+      for (int quarter = 0; quarter < FIELD_COPIES; quarter++) begin
+        selected_fields[48 * lane + 12 * quarter +: 12] =
+          staged_beat[read_buffer_copy[FIELD_COPIES * lane + quarter] * LANES + lane]
+                     [48 * issue_phase_lane[2 * (FIELD_COPIES * lane + quarter) +: 2] + 12 * quarter +: 12];
+      end
+      selected_gram[96 * lane +: 96] = staged_beat[read_buffer * LANES + lane][287:192];
     end
   end
 
