@@ -93,16 +93,25 @@ proc eco_failing_paths {corner side} {
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 }
 
+# Cells on the failing paths of one corner and side, gathered before any
+# query or swap: a timing update frees the path ends that find_timing_paths
+# returned, and reading one afterwards crashes OpenSTA.
+proc eco_failing_cells {corner side} {
+  set cells {}
+  foreach path [eco_failing_paths $corner $side] {
+    lappend cells {*}[eco_path_cells $path]
+  }
+  return $cells
+}
+
 # One setup pass: every swappable LVT cell on a failing slow-corner path
 proc eco_setup_pass {} {
   set count 0
-  foreach path [eco_failing_paths slow max] {
-    foreach cell [eco_path_cells $path] {
-      set inst [sta::sta_to_db_inst $cell]
-      if {[dict exists $::eco_held [$inst getName]]} continue
-      if {![eco_swappable $inst]} continue
-      incr count [eco_swap $cell SL]
-    }
+  foreach cell [eco_failing_cells slow max] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $::eco_held [$inst getName]]} continue
+    if {![eco_swappable $inst]} continue
+    incr count [eco_swap $cell SL]
   }
   return $count
 }
@@ -133,25 +142,32 @@ proc eco_slew_pass {} {
 # LVT where their output keeps the setup reserve
 proc eco_hold_pass {} {
   set count 0
+  set candidates {}
+  set on_paths 0
   foreach corner {fast slow} {
-    foreach path [eco_failing_paths $corner min] {
-      foreach cell [eco_path_cells $path] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {![eco_swappable $inst]} continue
-        if {[eco_flavour_twin [[$inst getMaster] getName] L] eq ""} continue
-        set worst 1e9
-        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-          set slack [get_property $pin slack_max]
-          if {$slack ne "" && $slack ne "INF"} {
-            set worst [expr {min($worst, $slack)}]
-          }
-        }
-        if {$worst < $::eco_hold_setup_reserve} continue
-        dict set ::eco_held [$inst getName] 1
-        incr count [eco_swap $cell L]
-      }
+    foreach cell [eco_failing_cells $corner min] {
+      incr on_paths
+      set inst [sta::sta_to_db_inst $cell]
+      if {![eco_swappable $inst]} continue
+      if {[eco_flavour_twin [[$inst getMaster] getName] L] eq ""} continue
+      lappend candidates $cell
     }
   }
+  foreach cell $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $::eco_held [$inst getName]]} continue
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$worst < $::eco_hold_setup_reserve} continue
+    dict set ::eco_held [$inst getName] 1
+    incr count [eco_swap $cell L]
+  }
+  puts "ECO hold pass: $on_paths cells on failing hold paths, [llength $candidates] of them SLVT and swappable, $count to LVT"
   return $count
 }
 
