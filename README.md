@@ -29,9 +29,15 @@ route, and `make signoff ECO_SKIP=1` in the same checkout went on from the
 routed database. The misses are listed below and in `signoff/pending`. The RTL
 is frozen at commit 3b33bbc (specification, section 5.9), with the outline
 215.055 x 143.370 um (30,832.4 um2) at 52.97% utilization of the frozen
-netlist. Unless a run is named, the figures below come from run 5 (flow and
-constraints of c7c2727). `runs/signoff.csv` still holds the recorded run of
-run 4. SS is 0.63 V and 100 C with 5% OCV.
+netlist. Two RTL changes followed the freeze, each for a report of run 5
+(specification, section 5.10). Unless a run is named, the figures below come
+from run 5 (flow and constraints of c7c2727). `runs/signoff.csv` still holds
+the recorded run of run 4. SS is 0.63 V and 100 C with 5% OCV.
+
+Run 6, one `make signoff` from a clean checkout of commit 6139955 with those
+RTL changes and an ECO stage that only swaps LVT and SLVT flavours (no
+reroute), was in detailed routing when this README was written. Its record
+so far is `runs/06_clean_signoff_eco.rst`.
 
 ## Targets and results
 
@@ -145,7 +151,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
-| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side (`ECO_SKIP=1` passes the routed database through the ECO stage) |
+| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=reroute` repairs with new cells and reroutes; `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | scan shift, four-state reset run, SLVT share and accumulator-loop report on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
