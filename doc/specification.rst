@@ -595,9 +595,22 @@ Each change after the freeze names the report it comes from.
   lists the bridge state among the registers whose next state it could not
   pair with the RTL's, after Yosys recoded it one-hot.
 
-The outline of section 5.9 stands. The changes add 52 um2 of standard cells
-at synthesis (15,456.6 um2 for 15,404.3, SRAMs included, in the synthesis
-reports of run 5 and of this change).
+The changes add 52 um2 of standard cells at synthesis (15,456.6 um2 for
+15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5). The
+floorplan sizes the die from the synthesized area, so the outline grew by
+one row. The outline of the changed netlist, from the floorplan stage of
+run 6, is given below. It replaces that of section 5.9.
+
+=============================== ==========================================
+Item                            Run 6
+=============================== ==========================================
+Die width                       215.460 um
+Die height                      143.640 um
+Die area                        30,948.7 um2
+Core                            211.140 x 139.320 um (29,416.0 um2)
+Utilization at floorplan        52.93% (9,952.9 um2 of cells after tie and
+                                floorplan insertion, and the SRAMs)
+=============================== ==========================================
 
 6 Clock and power
 =================

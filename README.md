@@ -12,53 +12,47 @@ squares at every pixel, one pixel per cycle. Pixels over the programmed
 threshold leave as 128-bit records. The block has eight 256x64 SRAMs, four
 pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
-![Final layout, run 5](runs/img/05_final_layout.png)
+![Final layout, run 6](runs/img/06_final_layout.png)
 
-The routed layout of run 5 is shown above (supply nets hidden): the SRAMs in
+The routed layout of run 6 is shown above (supply nets hidden): the SRAMs in
 two rows on the west side with the corridor between them, the pass-through
 column east of them and the lanes, solve unit and registers in the east
 block.
 
 ## Status
 
-Not signed off. Run 5 rebuilt everything from a clean checkout of commit
-c7c2727 with `make signoff`, through GDS, views, the own checks and the
-whole `signoff run` in both modes (func and shift) at every corner. Its ECO
-stage was stopped in its reroute, which runs at the pace of a full detailed
-route, and `make signoff ECO_SKIP=1` in the same checkout went on from the
-routed database. The misses are listed below and in `signoff/pending`. The RTL
-is frozen at commit 3b33bbc (specification, section 5.9), with the outline
-215.055 x 143.370 um (30,832.4 um2) at 52.97% utilization of the frozen
-netlist. Two RTL changes followed the freeze, each for a report of run 5
-(specification, section 5.10). Unless a run is named, the figures below come
-from run 5 (flow and constraints of c7c2727). `runs/signoff.csv` still holds
-the recorded run of run 4. SS is 0.63 V and 100 C with 5% OCV.
-
-Run 6, one `make signoff` from a clean checkout of commit 6139955 with those
-RTL changes and an ECO stage that only swaps LVT and SLVT flavours (no
-reroute), was in detailed routing when this README was written. Its record
-so far is `runs/06_clean_signoff_eco.rst`.
+Not signed off. Run 6 rebuilt everything from a clean checkout of commit
+6139955 with one `make signoff`: synthesis to detailed route, the ECO stage,
+GDS, views, the own checks and the whole `signoff run` in both modes (func
+and shift) at every corner. Setup and hold are met at every corner. The
+misses are slew on two nets, the rtl comparison and the recorded run; they
+are listed below and in `signoff/pending`. The RTL was frozen at commit
+3b33bbc (specification, section 5.9); two changes followed, each for a
+report of run 5, and the outline of the changed netlist is 215.460 x
+143.640 um (30,948.7 um2) at 52.93% utilization (section 5.10). Unless a run
+is named, the figures below come from run 6 (commit 6139955). SS is 0.63 V
+and 100 C with 5% OCV.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1000 pixels per kcycle | 1000 | bench `test=workload`, signoff bench check |
-| Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check, run 5 |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | -26.4 ps (11 endpoints), routed and extracted | run 5, signoff slack check |
-| Fabric clock | 2.5 ns | no failing path | run 5, signoff slack check |
-| Hold at every corner | >= 0 | -13.9 ps at SS, -7.9 ps at FF | run 5, signoff slack check |
-| Clock insertion and skew | about 300 ps and 30 ps | clk 406.6 ps mean, 90.0 ps skew at SS | run 5 |
-| Accumulator-loop slack per lane | reported | worst +105.5 ps (lane 2 sum1), extracted | run 5, `make accumulator-slack` |
-| SLVT share | at most 25% | 13.4% of 81,996 cells | run 5, `make slvt-share` |
-| Outline | 3:2, long edges north and south | 215.055 x 143.370 um | runs 2 to 4 |
-| Starting utilization | 53% | 52.97% | runs 4 and 5 |
+| Throughput | 1000 pixels per kcycle | 1000 | bench `test=workload`, signoff bench check, run 6 |
+| Results bit-exact against the model | every record | 16 of 16 bench items pass | signoff bench check, run 6 |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +10.6 ps, routed and extracted | run 6, signoff slack check |
+| Fabric clock | 2.5 ns | no failing path | run 6, signoff slack check |
+| Hold at every corner | >= 0 | +2.1 ps worst | run 6, signoff slack check |
+| Clock insertion and skew | about 300 ps and 30 ps | clk 415.0 ps mean, 120.0 ps skew at SS | run 6 |
+| Accumulator-loop slack per lane | reported | worst +58.8 ps (lane 0 sum1), extracted | run 6, `make accumulator-slack` |
+| SLVT share | at most 25% | 11.7% of 92,320 cells | run 6, `make slvt-share` |
+| Outline | 3:2, long edges north and south | 215.460 x 143.640 um | run 6 |
+| Starting utilization | 53% | 52.93% | run 6 |
 | Region density | at most 55% at the start | 51.0% worst, at global placement | run 2 |
-| Cells | 53,000 planned, 106,000 ceiling | 72,670 at synthesis, 85,746 routed (fillers excluded) | runs 4 and 5 |
-| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 2.55%, each bump fed along its 16 um pad (3.78% and 5.81% fed at one point a bump) | run 5, signoff ir check |
-| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 5 |
+| Cells | 53,000 planned, 106,000 ceiling | 73,478 at synthesis, 92,320 routed (fillers excluded) | run 6 |
+| Static IR drop | at most 3% per rail | VDD 1.73%, VSS 2.56%, each bump fed along its 16 um pad | run 6, signoff ir check |
+| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 6 |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | signoff coverage check |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 18 and 107) | signoff mutants check |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 18 and 106) | signoff mutants check, run 6 |
 
 ## Closed
 
@@ -66,74 +60,71 @@ so far is `runs/06_clean_signoff_eco.rst`.
   `doc/`.
 - Bit-exact Python model (`model/`) and the generated bench cases
   (`tests/cases/`, generated by `model/gen_cases.py`).
-- Full RTL at LANES = 4 (`rtl/`), frozen at 3b33bbc, and the self-checking
-  top-level bench (`tb/`): twelve runs, all passing, with coverage and
-  mutants over their bars; CI runs coverage.
+- Full RTL at LANES = 4 (`rtl/`), frozen at 3b33bbc with the two changes of
+  specification section 5.10, and the self-checking top-level bench
+  (`tb/`), with coverage and mutants over their bars; CI runs coverage.
 - Constraints for the func and shift modes (`constraints/`).
 - Flow from synthesis to GDS (`flow/`, `Makefile`): scan in eight chains with
   lockup latches, clock tree with the SRAM clocks hung on the register tree,
   repair at both corners, global route without overflow, detailed route with
-  0 violations (runs 4 and 5), fill, GDS and hand-off views.
-- `make signoff` from a clean checkout (run 5, commit c7c2727): synthesis to
-  detailed route in one invocation, then, with the ECO stage passed through
-  (`ECO_SKIP=1`), GDS, views, own checks and the whole sign-off run in both
-  modes at every corner.
-- Shift mode: `rst_n` is held released while the tester shifts, which
-  removed run 4's 1.57 ns output miss from `rst_n` to `img_ready` (run 5).
-- Sign-off checks passed in run 5's whole run: lock, placement, size,
-  structure, grid, design, equiv, parasitics, corners, crossings, lvs,
-  macros, coverage, power, bench, ir (1.77% VDD, 2.55% VSS), routing,
-  gatesim, exceptions, constrained, clocks, sdc, drc (the deck ran on 66 of
-  the die's 330 windows, as the tool samples them), mutants and goals.
-  frozen, antenna (the kit has no antenna rules), rebuilt, levels and
-  faults had nothing to judge.
-- Own checks on the final netlist of run 5: scan shift through all eight
+  0 violations, an ECO stage that swaps LVT and SLVT flavours without
+  rerouting, fill, GDS and hand-off views.
+- One `make signoff` from a clean checkout (run 6, commit 6139955), ECO
+  stage included, through the whole sign-off run in both modes at every
+  corner.
+- Setup and hold at every corner in both modes (run 6: +10.6 ps and +2.1
+  ps). The slice-field selection's copies removed run 5's setup misses, and
+  the ECO's 33 SLVT swaps the last ones after routing.
+- Sign-off checks passed in run 6: lock, placement, size, design, grid,
+  structure, equiv, parasitics, corners, lvs, crossings, macros, coverage,
+  power, bench, ir, routing, exceptions, constrained, clocks, sdc, gatesim,
+  drc (66 of the die's 330 windows, as the tool samples them), mutants and
+  goals. frozen, antenna (the kit has no antenna rules), rebuilt, levels and
+  faults had nothing to judge. slack passed every item, and failed only on
+  its stale pending row, which is now removed.
+- Own checks on the final netlist of run 6: scan shift through all eight
   chains, four-state reset run (0 unknown control samples), SLVT share,
   accumulator-loop report.
 
 ## Open
 
-- Setup misses by 26.4 ps at SS (11 endpoints, run 5), all at the
-  reference unit's slice-field registers `u_reference/fields_issue`. Each
-  per-lane phase copy reaches its about 330 selects through a chain of
-  slew buffers. Gain buffering at placement shortened that path by 209 ps
-  in a trial, at 4.6% more area (run 5's record, section 8).
-- Hold misses by 13.9 ps at SS and 7.9 ps at FF, on `scan_in[7]` to the
-  first flop of its chain and on 20 routed endpoints at FF (run 5).
-- Max transition after routing: 93 pins over 0.32 ns at SS (worst 0.473 ns
-  on `u_thru/thru_out[154]`), 47 at TT and 55 at FF (run 5). These long
-  nets extract at up to twice their global-route slew.
-- The ECO stage (`flow/eco.tcl`) repairs all three on its estimates (38
-  nets buffered for slew, setup +0.6 ps, hold +2.0 ps with 59 buffers), but
-  OpenROAD's detailed route sweeps the whole die again. In run 5 it left
-  2,551 violations after a 30-minute first iteration and was stopped, so
-  the final database carries the routed database's misses.
-- The `record` check fails: `runs/signoff.csv` holds run 4's recorded run,
-  and run 5's figures differ (one more exception from the shift
-  constraints, setup slack -26.4 ps for -1.57 ns). `signoff run --record`
-  has not been repeated.
-- The clk tree is about 100 ps longer and three times more skewed than
-  planned (406.6 ps mean and 90.0 ps skew at SS against 300 and 30, run 5).
+- Max transition after routing: 187 pins over 0.32 ns at SS, 131 at TT and
+  FF (run 6). 131 pins hang on the tie net that drives the output port
+  `record_data[22]` and 133 loads (0.907 ns at SS), and 50 on one AND2x2 in
+  `u_image_buffer` with 64 loads (0.344 ns). Why the flow leaves the tie net
+  joined is not yet analysed. The swap ECO cannot add buffers.
+- The `rtl` check: 109 of 13,627 registers' and 66 of 600 SRAM inputs' next
+  states differ from the RTL (run 6, from 180 registers in run 5), with 57
+  RTL and 37 netlist registers without a partner: merged equal bits, the
+  `completed_rows` bits, the lockup latches and the unused bridge
+  write-data bits among them. Not proved to be the whole cause. gatesim and
+  equiv pass.
+- The `record` check: `runs/signoff.csv` held run 4's recorded run when
+  run 6's sign-off ran (see the run 6 record for the recorded run).
+- The global-route hold margin of 20 ps put 7,518 delay cells in (65%
+  utilization against 62% in run 5), mostly on scan hops. A smaller margin
+  has not been tried.
+- The clk tree is longer and more skewed than planned (415.0 ps mean and
+  120.0 ps skew at SS against 300 and 30, run 6). Trials on run 5's
+  placement (run 6 record, section 7) found the causes: the clock port's
+  weak driver 112 um from the root, and four clock gates that each clock
+  registers over most of the die.
+- The port registers' arrivals reach 31.0 ps from their clock's mean (4 of
+  1,136 beyond 30 ps, run 6). The sign-off clocks check passes.
+- The outline follows the synthesized area: the floorplan stage sizes the
+  die, so it is not yet a fixed input.
 - The corridor reaches 55.4% density after timing repair at placement (51.0%
   at global placement, where the limit is judged; run 2).
+- The rerouting ECO (`ECO_MODE=reroute`) runs at the pace of a full detailed
+  route in OpenROAD (run 5).
 - Two mutants survive that no port can show: a lane clock-gate enable during
   reset (hidden by the minimum reset length) and the bridge's write-data
   age wrapping while a launch waits, which reloads the write data while an
   AHB-Lite master must hold it stable.
 - Static IR drop depends on how the bumps land: within 3% with each bump
-  fed along its 16 um pad (1.77% and 2.55%), over it when fed at one point
-  a bump (VDD 3.78% at the east edge, 42 um beyond the last VDD column, and
-  VSS 5.81% at the south edge, 34 um below the first VSS row). The bump
-  array is not centred on the block; the integration notes give both
-  figures.
-- The `rtl` check: 180 of 13,624 registers' and 48 of 600 SRAM inputs' next
-  states differ from the RTL (runs 4 and 5). A cone analysis of both netlists, not
-  a proof, found that each differing point reads a register that synthesis
-  merged with an equal one, the bridge state machine that Yosys recoded
-  one-hot, or the `completed_rows` array that it widened. The check pairs
-  those wrongly or not at all. No register was moved, and listing them as
-  retimed made the result worse. Keeping them through synthesis needs RTL
-  changes. gatesim and equiv pass.
+  fed along its 16 um pad, over it when fed at one point a bump (run 5:
+  VDD 3.78% at the east edge and VSS 5.81% at the south edge). The
+  integration notes give both figures.
 - Nineteen flip-flops do nothing: the top byte of the bridge's held and
   access write data (`ddb_regs` reads bits 23 to 0) and three bits of the
   reference unit's entry registers (`first_entry`, `second_entry`,
