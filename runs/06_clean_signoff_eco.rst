@@ -177,6 +177,11 @@ long-net misses of run 5 are gone. The rtl check now lists 109 registers
 against 180, and 57 RTL registers and 37 netlist registers without a
 partner. The bridge state is no longer among them.
 
+A second run, ``signoff run signoff/ddb_channel.toml --record -j 6`` on run
+6's results in the same checkout (21:20 to 22:13 UTC), wrote its 15 figures
+to ``runs/signoff.csv``. Its verdict matched the target's run, except that
+``record`` failed on its own pending row, which is removed with this record.
+
 7 Clock-tree trials on run 5's placement
 ========================================
 
