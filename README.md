@@ -25,8 +25,8 @@ Not signed off. Run 6 rebuilt everything from a clean checkout of commit
 6139955 with one `make signoff`: synthesis to detailed route, the ECO stage,
 GDS, views, the own checks and the whole `signoff run` in both modes (func
 and shift) at every corner. Setup and hold are met at every corner. The
-misses are slew on two nets and the rtl comparison; they are listed below and in `signoff/pending`. The RTL was frozen at commit
-3b33bbc (specification, section 5.9); two changes followed, each for a
+misses are slew on two nets and the rtl comparison. They are listed below
+and in `signoff/pending`. The RTL was frozen at commit 3b33bbc (specification, section 5.9). Two changes followed, each for a
 report of run 5, and the outline of the changed netlist is 215.460 x
 143.640 um (30,948.7 um2) at 52.93% utilization (section 5.10). Unless a run
 is named, the figures below come from run 6 (commit 6139955). SS is 0.63 V
