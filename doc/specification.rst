@@ -155,7 +155,6 @@ group_gram12      128   g12 field of pixel ``l``
 group_gram22      128   g22 field of pixel ``l``
 group_row         12    row within the frame
 group_index       6     group ``g``; pixel ``l`` is column ``4 g + l``
-group_frame_start 1     first group of a frame
 group_parity      1     frame parity of the group's frame
 group_threshold   23    the frame's ``{te, tm}``
 ================= ===== ===================================================
@@ -191,7 +190,8 @@ Signal            Width Dir  Meaning
 access_valid      1     out  one-cycle strobe: perform this access now
 access_write      1     out  write when high
 access_address    12    out  byte address
-access_write_data 32    out  write data
+access_write_data 24    out  write data, bits 23 to 0 of hwdata (no register
+                             bit lies above 23)
 access_read_data  32    in   read data, valid with the strobe
 access_error      1     in   the access is refused (ERROR), valid with the strobe
 ================= ===== ==== ===================================================

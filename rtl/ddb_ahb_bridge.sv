@@ -25,7 +25,7 @@ module ddb_ahb_bridge (
   output logic        access_valid,
   output logic        access_write,
   output logic [11:0] access_address,
-  output logic [31:0] access_write_data,
+  output logic [23:0] access_write_data,
   input  logic [31:0] access_read_data,
   input  logic        access_error
 );
@@ -65,7 +65,9 @@ module ddb_ahb_bridge (
   logic [11:0]   held_address;
   logic          held_write;
   logic          held_size_ok;
-  logic [31:0]   held_write_data;
+  // The register map has no writable bit above 23, so the top byte of
+  // hwdata is not held.
+  logic [23:0]   held_write_data;
 
   // Compute side
   logic          request_sync;
@@ -233,7 +235,7 @@ module ddb_ahb_bridge (
       held_size_ok <= hsize == 3'b010;
     end
     if (write_data_load) begin
-      held_write_data <= hwdata;
+      held_write_data <= hwdata[23:0];
     end
   end
 

@@ -87,7 +87,7 @@ module ddb_channel #(
   logic        access_valid;
   logic        access_write;
   logic [11:0] access_address;
-  logic [31:0] access_write_data;
+  logic [23:0] access_write_data;
   logic [31:0] access_read_data;
   logic        access_error;
   logic        commit_taken;
@@ -154,7 +154,6 @@ module ddb_channel #(
   logic [32*LANES-1:0] group_gram22;
   logic [11:0]         group_row;
   logic [5:0]          group_index;
-  logic                group_frame_start;
   logic                group_parity;
   logic [22:0]         group_threshold;
 
@@ -164,7 +163,6 @@ module ddb_channel #(
   logic [8*LANES-1:0] issue_phase_lane;
   logic [11:0] issue_row;
   logic [5:0]  issue_group;
-  logic        issue_frame_start;
   logic        issue_parity;
   logic [22:0] issue_threshold;
 
@@ -200,7 +198,6 @@ module ddb_channel #(
     .issue_phase_lane      (issue_phase_lane),
     .issue_row             (issue_row),
     .issue_group           (issue_group),
-    .issue_frame_start     (issue_frame_start),
     .issue_parity          (issue_parity),
     .issue_threshold       (issue_threshold),
     .slice_valid           (slice_valid),
@@ -228,7 +225,6 @@ module ddb_channel #(
     .issue_phase_lane      (issue_phase_lane),
     .issue_row             (issue_row),
     .issue_group           (issue_group),
-    .issue_frame_start     (issue_frame_start),
     .issue_parity          (issue_parity),
     .issue_threshold       (issue_threshold),
     .reference_group_ready (reference_group_ready),
@@ -239,7 +235,6 @@ module ddb_channel #(
     .group_gram22          (group_gram22),
     .group_row             (group_row),
     .group_index           (group_index),
-    .group_frame_start     (group_frame_start),
     .group_parity          (group_parity),
     .group_threshold       (group_threshold)
   );
@@ -285,7 +280,6 @@ module ddb_channel #(
     .group_gram22      (group_gram22),
     .group_row         (group_row),
     .group_index       (group_index),
-    .group_frame_start (group_frame_start),
     .group_parity      (group_parity),
     .group_threshold   (group_threshold),
     .record_valid      (record_valid),

@@ -27,7 +27,6 @@ module ddb_image_buffer #(
   output logic [8*LANES-1:0] issue_phase_lane,
   output logic [11:0] issue_row,
   output logic [5:0]  issue_group,
-  output logic        issue_frame_start,
   output logic        issue_parity,
   output logic [22:0] issue_threshold,
 
@@ -492,7 +491,6 @@ module ddb_image_buffer #(
 
   assign issue_row         = reader_row;
   assign issue_group       = reader_group;
-  assign issue_frame_start = (rows_above == 2'd0) & (reader_group == 6'd0);
   assign issue_parity      = reader_parity;
   assign issue_threshold   = head_threshold;
 

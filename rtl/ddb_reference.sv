@@ -20,7 +20,6 @@ module ddb_reference #(
   input  logic [8*LANES-1:0]    issue_phase_lane,
   input  logic [11:0]           issue_row,
   input  logic [5:0]            issue_group,
-  input  logic                  issue_frame_start,
   input  logic                  issue_parity,
   input  logic [22:0]           issue_threshold,
   output logic                  reference_group_ready,
@@ -33,7 +32,6 @@ module ddb_reference #(
   output logic [32*LANES-1:0]   group_gram22,
   output logic [11:0]           group_row,
   output logic [5:0]            group_index,
-  output logic                  group_frame_start,
   output logic                  group_parity,
   output logic [22:0]           group_threshold
 );
@@ -42,7 +40,7 @@ module ddb_reference #(
   localparam int SLOT_BITS     = $clog2(SLOTS);
   localparam int COUNT_BITS    = $clog2(SLOTS + 2);
   localparam int GRAM_WIDTH    = 96 * LANES;
-  localparam int GROUP_WIDTH   = 43;
+  localparam int GROUP_WIDTH   = 42;
   localparam int MARKER_LENGTH = 10;
 
   // Positions of the last phase of a group behind the issue edge
@@ -303,7 +301,7 @@ module ddb_reference #(
   );
 
   always_ff @(posedge first_clock) begin
-    first_entry <= {issue_threshold, issue_parity, issue_frame_start, issue_group, issue_row, selected_gram};
+    first_entry <= {issue_threshold, issue_parity, issue_group, issue_row, selected_gram};
   end
 
   always_ff @(posedge second_clock) begin
@@ -326,8 +324,7 @@ module ddb_reference #(
 
   assign group_row         = output_entry[GRAM_WIDTH +: 12];
   assign group_index       = output_entry[GRAM_WIDTH + 12 +: 6];
-  assign group_frame_start = output_entry[GRAM_WIDTH + 18];
-  assign group_parity      = output_entry[GRAM_WIDTH + 19];
-  assign group_threshold   = output_entry[GRAM_WIDTH + 20 +: 23];
+  assign group_parity      = output_entry[GRAM_WIDTH + 18];
+  assign group_threshold   = output_entry[GRAM_WIDTH + 19 +: 23];
 
 endmodule

@@ -10,7 +10,7 @@ module ddb_regs #(
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [11:0] access_address,
-  input  logic [31:0] access_write_data,
+  input  logic [23:0] access_write_data,
   output logic [31:0] access_read_data,
   output logic        access_error,
   input  logic        commit_taken,

@@ -15,7 +15,6 @@ module ddb_solve (
   input  logic [127:0] group_gram22,
   input  logic [11:0]  group_row,
   input  logic [5:0]   group_index,
-  input  logic         group_frame_start,
   input  logic         group_parity,
   input  logic [22:0]  group_threshold,
   output logic         record_valid,
@@ -161,7 +160,7 @@ module ddb_solve (
 
   // The threshold is kept per frame parity, because the pipeline never
   // holds pixels of two frames of one parity. It arrives with every group,
-  // so group_frame_start is not needed here.
+  // so no frame-start flag is needed here.
   for (genvar p = 0; p < 2; p++) begin : threshold_store
     ddb_clock_gate u_slot_gate (
       .clk         (clk),

@@ -93,3 +93,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 215.460 x 143.640 um
+[[goal]]
+figure = "die_area_um2"
+max = 30949.0

@@ -83,6 +83,11 @@ what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "AHB-Lite HTRANS[0] tells SEQ from NONSEQ; the bridge serves every transfer on its own, so HTRANS[1] alone decides whether one starts"
 
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a writable bit above 23, so the bridge holds only HWDATA[23:0]"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
