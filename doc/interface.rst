@@ -353,6 +353,13 @@ Bits      Field         Meaning
 127:104   amp           packed
 ========= ============= ===============================================
 
+The reserved bits are written as zero by the solve unit's last stage and
+pass through the record FIFO like the other bits, so ``rec_data[31:22]``
+leave from registers and are zero from the first record on. Because
+synthesis keeps the unit boundaries, that zero reaches the FIFO as one
+constant net of the solve unit, which the floorplan stage splits into a tie
+cell beside each load.
+
 The record FIFO has four entries. When it cannot take another record the
 whole channel stalls. The stall never loses or repeats a pixel. It holds
 ``img_ready`` only as far as the write queues and ring fill, and holds

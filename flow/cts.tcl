@@ -36,15 +36,36 @@ puts "CTS srams_detached [dict size $sram_clock_nets]"
 # Trees
 # ----------------------------------------------------------------------------
 
-# Level balancing across the 159 clock gates: on the run-3 placement it took
-# the clk skew at SS from 87.6 to 79.1 ps and the worst setup before repair
-# from -278.6 to -268.3 ps (tree alone, estimated parasitics).
+# Dummy loads only pad the fast branches towards the widest gates, which
+# added skew in the run 6 trials on run 5's placement.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -balance_levels \
+  -dont_use_dummy_load \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Root buffer at the clk pin
+# ----------------------------------------------------------------------------
+
+# The port's own driver is a BUFx2, which cost about 47 ps on the wire to
+# the tree root. A BUFx12 beside the pin drives that trunk instead.
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set units [$block getDbUnitsPerMicron]
+set pin_x [expr {double([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2 / $units}]
+set pin_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $units}]
+set core_box [$block getCoreArea]
+set buffer_y [expr {max($pin_y, double([$core_box yMin]) / $units)}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk \
+  -location [list $pin_x $buffer_y] -buffer_name clk_pin_buffer -net_name clk_trunk
+set pin_buffer [$block findInst clk_pin_buffer]
+lassign [centre $pin_buffer] buffer_x buffer_y
+puts [format "CTS clk_pin_buffer at %.2f %.2f, pin at %.2f %.2f" \
+  [expr {double($buffer_x) / $units}] [expr {double($buffer_y) / $units}] $pin_x $pin_y]
+if {abs(double($buffer_x) / $units - $pin_x) > 5.0 || abs(double($buffer_y) / $units - $pin_y) > 5.0} {
+  error "clk_pin_buffer is not beside the clk pin"
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -13,14 +13,20 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
 
-set site_width      0.054
-set row_height      0.270
-set core_margin     2.16
-set target_use      0.53
-set aspect          1.5
+# The outline is frozen (specification, section 5.10), so netlist changes
+# move the utilization and never the die.
+set die_width    215.460
+set die_height   143.640
+set core_margin  2.16
+set core_x0      $core_margin
+set core_y0      $core_margin
+set core_width   211.140
+set core_height  139.320
+set core_x1      [expr {$core_x0 + $core_width}]
+set core_y1      [expr {$core_y0 + $core_height}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -33,33 +39,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set wanted_core [expr {($cell_area + $macro_area) / $target_use}]
-
-# Die height is 0.27 N + 2 margins, die width 1.5 times that, and the core
-# width is the largest whole number of sites inside the right margin.
-proc core_for_rows {rows} {
-  set die_height [expr {$::row_height * $rows + 2 * $::core_margin}]
-  set die_width  [expr {$::aspect * $die_height}]
-  set sites [expr {int(floor(($die_width - 2 * $::core_margin) / $::site_width + 1e-6))}]
-  return [list $die_width $die_height [expr {$sites * $::site_width}] [expr {$rows * $::row_height}]]
-}
-
-set rows [expr {int(sqrt($wanted_core / $aspect) / $row_height)}]
-set best_rows $rows
-set best_error 1e9
-for {set trial [expr {$rows - 10}]} {$trial <= $rows + 10} {incr trial} {
-  lassign [core_for_rows $trial] die_width die_height core_width core_height
-  set error [expr {abs($core_width * $core_height - $wanted_core)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_rows $trial
-  }
-}
-lassign [core_for_rows $best_rows] die_width die_height core_width core_height
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 set start_use [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "FLOORPLAN cell_area_um2   %10.2f" $cell_area]
@@ -73,6 +52,18 @@ initialize_floorplan \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for every constant of the design, and in run
+# 6 a single TIELOx1 drove 133 loads and four ports at 0.907 ns. Each load
+# gets a tie cell of its own, placed beside it.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
+}
 
 # ----------------------------------------------------------------------------
 # SRAM band
@@ -139,9 +130,16 @@ set middle_y    [expr {$die_height / 2}]
 set column_x0   [expr {$band_east + $macro_halo}]
 set column_x1   [expr {$column_x0 + 18.0}]
 
-# West: streams in the corridor, clock and reset in its middle
+# South: the compute clock, below the centroid of its registers and east of
+# the pass-through column, so that its trunk is short (run 6 had the pin
+# west-middle, 112 um from the tree root)
+set clock_pin_x 135.0
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$clock_pin_x - 1.0}] [expr {$clock_pin_x + 1.0}]] \
+  -pin_names {clk}
+
+# West: streams in the corridor, reset in its middle
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$middle_y - 1.0}] [expr {$middle_y + 1.0}]] \
-  -pin_names {clk rst_n}
+  -pin_names {rst_n}
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $corridor_y0 $corridor_y1] \
   -pin_names {img_valid img_ready img_data[*] ref_valid ref_ready ref_data[*]}
 

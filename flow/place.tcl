@@ -169,9 +169,11 @@ close $channel
 # Nets over 80 um get repeaters. In run 5 every slew miss of the pass-through
 # and reference staging after routing was a net of 92 to 127 um (half
 # perimeter) on an INVx1 or a scan flop's QN, whose extracted slew came out
-# up to twice its global-route estimate (up to 473 ps for 320).
+# up to twice its global-route estimate (up to 473 ps for 320). In run 6 the
+# last miss was a 64-load AND2x2 at 344 ps after extraction, so slew and
+# load are repaired with 20% kept back.
 estimate_parasitics -placement
-repair_design -max_wire_length 80
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 
 # Read again for the case analysis and the lockup latch exceptions, which
 # need the stitched chains.

@@ -42,7 +42,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 AHB_PORTS = re.compile(r"^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready|hreadyout|hresp|hrdata)(\[\d+\])?$")
 EDGES = [
     (re.compile(r"^(img_|ref_)"), "west"),
-    (re.compile(r"^(clk|rst_n)$"), "west"),
+    (re.compile(r"^rst_n$"), "west"),
+    (re.compile(r"^clk$"), "south"),
     (re.compile(r"^rec_"), "east"),
     (AHB_PORTS, "east"),
     (re.compile(r"^(hclk|hresetn)$"), "east"),
@@ -198,7 +199,9 @@ def check_pins(layout, slices, check):
             wrong.append(f"{name} on the {edge} edge, wants {wanted}")
         centre_y = (box[1] + box[3]) / 2
         centre_x = (box[0] + box[2]) / 2
-        if name in ("clk", "rst_n") and abs(centre_y - middle) > 0.1 * (die[3] - die[1]):
+        if name == "clk" and not centre_x > band_east + 25.0:
+            wrong.append(f"clk at x {centre_x:.1f}, not east of the pass-through column")
+        if name == "rst_n" and abs(centre_y - middle) > 0.1 * (die[3] - die[1]):
             wrong.append(f"{name} at y {centre_y:.1f}, not near the middle {middle:.1f}")
         if re.match(r"^(img_|ref_)", name) and not even_top < centre_y < odd_bottom:
             wrong.append(f"{name} at y {centre_y:.1f}, outside the corridor")

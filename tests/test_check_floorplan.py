@@ -86,7 +86,7 @@ def good_layout():
         box[3] = box[1] + (box[3] - box[1]) * scale
 
     middle = (DIE[1] + DIE[3]) / 2
-    pins = [pin("clk", "west", middle, "M4"), pin("rst_n", "west", middle + 0.5, "M4"),
+    pins = [pin("clk", "south", band_east + 30.0, "M5"), pin("rst_n", "west", middle + 0.5, "M4"),
             pin("img_valid", "west", middle - 2.0, "M4"), pin("ref_valid", "west", middle + 2.0, "M4"),
             pin("rec_valid", "east", 20.0, "M4"), pin("hsel", "east", 60.0, "M4"),
             pin("hclk", "east", 62.0, "M4"), pin("scan_en", "east", 90.0, "M4"),
@@ -148,6 +148,10 @@ def pin_on_wrong_edge(layout):
     layout["pins"][4] = pin("rec_valid", "west", 50.0, "M4")
 
 
+def clock_pin_west(layout):
+    layout["pins"][0] = pin("clk", "west", (DIE[1] + DIE[3]) / 2, "M4")
+
+
 def chain_ends_on_first_stage(layout):
     layout["chains"][0]["elements"][-1] = ["flop", "u_bridge/u_request_sync/first_stage", "clk", 1]
 
@@ -180,6 +184,7 @@ def macro_off_edge(layout):
 @pytest.mark.parametrize("doctor, label", [
     (rotated_macro, "macro orientation"),
     (pin_on_wrong_edge, "pins"),
+    (clock_pin_west, "pins"),
     (chain_ends_on_first_stage, "chain end"),
     (missing_lockup, "lockups"),
     (dense_corridor, "density"),
