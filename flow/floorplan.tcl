@@ -65,6 +65,14 @@ foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 0 $tie_library/$tie_cell/$tie_port
 }
 
+# The loads have no place yet, so the new ties were put at the core corner.
+# Unplaced, they go beside their loads in global placement.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # ----------------------------------------------------------------------------
 # SRAM band
 # ----------------------------------------------------------------------------
