@@ -147,6 +147,7 @@ module ddb_channel #(
 
   logic                stall_next;
   logic                group_valid;
+  logic [LANES-1:0]    hold_valid;
   logic [32*LANES-1:0] group_sum1;
   logic [32*LANES-1:0] group_sum2;
   logic [32*LANES-1:0] group_gram11;
@@ -230,6 +231,7 @@ module ddb_channel #(
     .reference_group_ready (reference_group_ready),
     .slice_reference       (slice_reference),
     .group_valid           (group_valid),
+    .hold_valid            (hold_valid),
     .group_gram11          (group_gram11),
     .group_gram12          (group_gram12),
     .group_gram22          (group_gram22),
@@ -273,6 +275,7 @@ module ddb_channel #(
     .scan_en           (scan_en),
     .stall_next        (stall_next),
     .group_valid       (group_valid),
+    .hold_valid        (hold_valid),
     .group_sum1        (group_sum1),
     .group_sum2        (group_sum2),
     .group_gram11      (group_gram11),

@@ -27,6 +27,7 @@ module ddb_reference #(
   output logic [48*LANES-1:0]   slice_reference,
 
   output logic                  group_valid,
+  output logic [LANES-1:0]      hold_valid,
   output logic [32*LANES-1:0]   group_gram11,
   output logic [32*LANES-1:0]   group_gram12,
   output logic [32*LANES-1:0]   group_gram22,
@@ -263,13 +264,9 @@ module ddb_reference #(
   // output when it enters the residual stage. Groups are at least four
   // advancing cycles apart, so three entries never overrun, and the output
   // entry changes only after the previous group has been taken.
-  logic [MARKER_LENGTH:1]             marker;
-  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  first_entry;
-  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  second_entry;
-  logic [GRAM_WIDTH+GROUP_WIDTH-1:0]  output_entry;
-  logic                               first_clock;
-  logic                               second_clock;
-  logic                               output_clock;
+  logic [MARKER_LENGTH:1]  marker;
+  logic [GRAM_WIDTH-1:0]   gram_entry;
+  logic [GROUP_WIDTH-1:0]  group_entry;
 
   always_ff @(posedge control_clock) begin
     if (reset) begin
@@ -279,52 +276,110 @@ module ddb_reference #(
     end
   end
 
-  ddb_clock_gate u_gate_first (
-    .clk         (clk),
-    .enable      (release_group),
-    .test_enable (scan_en),
-    .gated_clk   (first_clock)
-  );
-
-  ddb_clock_gate u_gate_second (
-    .clk         (clk),
-    .enable      (~stall & marker[SECOND_MOVE]),
-    .test_enable (scan_en),
-    .gated_clk   (second_clock)
-  );
-
-  ddb_clock_gate u_gate_output (
-    .clk         (clk),
-    .enable      (~stall & marker[OUTPUT_MOVE]),
-    .test_enable (scan_en),
-    .gated_clk   (output_clock)
-  );
-
-  always_ff @(posedge first_clock) begin
-    first_entry <= {issue_threshold, issue_parity, issue_group, issue_row, selected_gram};
-  end
-
-  always_ff @(posedge second_clock) begin
-    second_entry <= first_entry;
-  end
-
-  always_ff @(posedge output_clock) begin
-    output_entry <= second_entry;
-  end
-
   assign group_valid = marker[MARKER_LENGTH];
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      group_gram11[32 * lane +: 32] = output_entry[96 * lane +: 32];
-      group_gram12[32 * lane +: 32] = output_entry[96 * lane + 32 +: 32];
-      group_gram22[32 * lane +: 32] = output_entry[96 * lane + 64 +: 32];
+  // One part for the Gram fields of each pixel and one for the group fields.
+  // Each part has its own gates and kept copies of the stall and of the
+  // marker bits that move it, so that no gated clock spans the die. One
+  // gate for all 426 bits of an entry clocked registers from the corridor
+  // to the solve unit (run 6 clock tree).
+  localparam int PARTS = LANES + 1;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_gram_part
+    localparam int WIDTH = (part < LANES) ? 96 : GROUP_WIDTH;
+
+    logic             part_stall;
+    logic             second_move;
+    logic             output_move;
+    logic             first_clock;
+    logic             second_clock;
+    logic             output_clock;
+    logic [WIDTH-1:0] first_value;
+    logic [WIDTH-1:0] first_entry;
+    logic [WIDTH-1:0] second_entry;
+    logic [WIDTH-1:0] output_entry;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        part_stall  <= 1'b0;
+        second_move <= 1'b0;
+        output_move <= 1'b0;
+      end else begin
+        part_stall <= stall_next;
+        if (~part_stall) begin
+          second_move <= marker[SECOND_MOVE - 1];
+          output_move <= marker[OUTPUT_MOVE - 1];
+        end
+      end
+    end
+
+    ddb_clock_gate u_gate_first (
+      .clk         (clk),
+      .enable      (issue_request & ~part_stall & (issue_phase == 2'd3)),
+      .test_enable (scan_en),
+      .gated_clk   (first_clock)
+    );
+
+    ddb_clock_gate u_gate_second (
+      .clk         (clk),
+      .enable      (~part_stall & second_move),
+      .test_enable (scan_en),
+      .gated_clk   (second_clock)
+    );
+
+    ddb_clock_gate u_gate_output (
+      .clk         (clk),
+      .enable      (~part_stall & output_move),
+      .test_enable (scan_en),
+      .gated_clk   (output_clock)
+    );
+
+    if (part < LANES) begin : g_gram
+      assign first_value = selected_gram[96 * part +: 96];
+      assign gram_entry[96 * part +: 96] = output_entry;
+    end else begin : g_group
+      assign first_value = {issue_threshold, issue_parity, issue_group, issue_row};
+      assign group_entry = output_entry;
+    end
+
+    always_ff @(posedge first_clock) begin
+      first_entry <= first_value;
+    end
+
+    always_ff @(posedge second_clock) begin
+      second_entry <= first_entry;
+    end
+
+    always_ff @(posedge output_clock) begin
+      output_entry <= second_entry;
     end
   end
 
-  assign group_row         = output_entry[GRAM_WIDTH +: 12];
-  assign group_index       = output_entry[GRAM_WIDTH + 12 +: 6];
-  assign group_parity      = output_entry[GRAM_WIDTH + 18];
-  assign group_threshold   = output_entry[GRAM_WIDTH + 19 +: 23];
+  // Group valid copies for the solve unit's hold registers, index 0 for the
+  // group fields and l for lane l
+  for (genvar copy = 0; copy < LANES; copy++) begin : g_hold_valid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold_valid[copy] <= 1'b0;
+      end else if (~stall) begin
+        hold_valid[copy] <= marker[MARKER_LENGTH - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      group_gram11[32 * lane +: 32] = gram_entry[96 * lane +: 32];
+      group_gram12[32 * lane +: 32] = gram_entry[96 * lane + 32 +: 32];
+      group_gram22[32 * lane +: 32] = gram_entry[96 * lane + 64 +: 32];
+    end
+  end
+
+  assign group_row         = group_entry[0 +: 12];
+  assign group_index       = group_entry[12 +: 6];
+  assign group_parity      = group_entry[18];
+  assign group_threshold   = group_entry[19 +: 23];
 
 endmodule

@@ -8,6 +8,7 @@ module ddb_solve (
   input  logic         scan_en,
   input  logic         stall_next,
   input  logic         group_valid,
+  input  logic [3:0]   hold_valid,
   input  logic [127:0] group_sum1,
   input  logic [127:0] group_sum2,
   input  logic [127:0] group_gram11,
@@ -21,11 +22,24 @@ module ddb_solve (
   output logic [127:0] record_data
 );
 
-  localparam int LAST_STAGE = 16;
+  localparam int LAST_STAGE   = 16;
+  localparam int STAGE_GROUPS = 4;
 
-  logic                  stall;
+  // Stage groups: 0 serializer, 1 to 2 normalization, 3 to 8 determinant
+  // and numerators, 9 to 16 amplitude, threshold and record
+  function automatic int stage_group(input int stage);
+    if (stage == 0) begin
+      return 0;
+    end else if (stage <= 2) begin
+      return 1;
+    end else if (stage <= 8) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  logic [STAGE_GROUPS-1:0] stall;
   logic                  control_clock;
-  logic                  hold_clock;
   logic [1:0]            slot_clock;
   logic                  pixel_clock;
   logic [1:0]            remaining;
@@ -87,28 +101,33 @@ module ddb_solve (
   logic        exceeds;
 
   // ==========================================================================
-  // Stall and stage enables
+  // Stall copies and stage enables
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stall <= 1'b0;
-    end else begin
-      stall <= stall_next;
+  // One kept stall copy for each stage group, so that one copy drives at
+  // most 36 gates rather than all 80 of the unit
+  for (genvar group = 0; group < STAGE_GROUPS; group++) begin : g_stall_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stall[group] <= 1'b0;
+      end else begin
+        stall[group] <= stall_next;
+      end
     end
   end
 
   assign holding         = (remaining != 2'd0);
-  assign stage_enable[0] = ~stall & (group_valid | holding);
+  assign stage_enable[0] = ~stall[0] & (group_valid | holding);
 
   for (genvar k = 1; k <= LAST_STAGE; k++) begin : enable_chain
-    assign stage_enable[k] = ~stall & stage_valid[k-1];
+    assign stage_enable[k] = ~stall[stage_group(k)] & stage_valid[k-1];
   end
 
   // Valid bits and lane count, clocked in every reset cycle
   ddb_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~stall | reset),
+    .enable      (~stall[0] | reset),
     .test_enable (scan_en),
     .gated_clk   (control_clock)
   );
@@ -131,7 +150,7 @@ module ddb_solve (
 
   // A group can only be taken once the previous one has been sent out
   always @(posedge clk) begin
-    if (!reset && !stall && group_valid) begin
+    if (!reset && !stall[0] && group_valid) begin
       group_spacing : assert (!holding);
     end
   end
@@ -140,22 +159,45 @@ module ddb_solve (
   // Serializer
   // ==========================================================================
 
-  ddb_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (~stall & group_valid),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clock)
-  );
+  // Part 0 holds the group fields and part l the sums and Gram fields of
+  // lane l. Each part has its own gate, stall copy and group valid copy,
+  // because one gate for all 499 bits clocked registers spread over most of
+  // the die (run 6 clock tree).
+  for (genvar part = 0; part < 4; part++) begin : g_hold
+    logic part_stall;
+    logic hold_clock;
 
-  always_ff @(posedge hold_clock) begin
-    held_sum1   <= group_sum1[127:32];
-    held_sum2   <= group_sum2[127:32];
-    held_gram11 <= group_gram11[127:32];
-    held_gram12 <= group_gram12[127:32];
-    held_gram22 <= group_gram22[127:32];
-    held_row    <= group_row;
-    held_index  <= group_index;
-    held_parity <= group_parity;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        part_stall <= 1'b0;
+      end else begin
+        part_stall <= stall_next;
+      end
+    end
+
+    ddb_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (~part_stall & hold_valid[part]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    if (part == 0) begin : g_group
+      always_ff @(posedge hold_clock) begin
+        held_row    <= group_row;
+        held_index  <= group_index;
+        held_parity <= group_parity;
+      end
+    end else begin : g_lane
+      always_ff @(posedge hold_clock) begin
+        held_sum1[32 * (part - 1) +: 32]   <= group_sum1[32 * part +: 32];
+        held_sum2[32 * (part - 1) +: 32]   <= group_sum2[32 * part +: 32];
+        held_gram11[32 * (part - 1) +: 32] <= group_gram11[32 * part +: 32];
+        held_gram12[32 * (part - 1) +: 32] <= group_gram12[32 * part +: 32];
+        held_gram22[32 * (part - 1) +: 32] <= group_gram22[32 * part +: 32];
+      end
+    end
   end
 
   // The threshold is kept per frame parity, because the pipeline never
@@ -164,7 +206,7 @@ module ddb_solve (
   for (genvar p = 0; p < 2; p++) begin : threshold_store
     ddb_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (~stall & group_valid & (group_parity == 1'(p))),
+      .enable      (~stall[0] & group_valid & (group_parity == 1'(p))),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[p])
     );
