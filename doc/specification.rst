@@ -101,9 +101,10 @@ scan_en         1     test enable of the unit's clock gates
 stall_next      1     next state of the stall, from ``ddb_records``
 =============== ===== ======================================================
 
-Each unit that holds pipeline registers keeps its own copy of the stall,
-``stall <= stall_next`` (reset to 0), and applies it through the enable of
-its clock gates (``ddb_clock_gate``). The pipeline advances in a cycle when
+Each unit that holds pipeline registers keeps its own copies of the stall,
+``stall <= stall_next`` (reset to 0), one for each region of its clock gates
+(section 6.2), and applies them through the enables of those gates
+(``ddb_clock_gate``). The pipeline advances in a cycle when
 the stall is low. A transfer between units happens in a cycle in which its
 valid is high and the stall is low.
 
@@ -148,6 +149,8 @@ hands the group to ``ddb_solve``. All signals come from registers.
 Signal            Width Meaning
 ================= ===== ===================================================
 group_valid       1     a group is offered; taken when the stall is low
+hold_valid        4     kept copies of ``group_valid`` for the hold gates,
+                        bit 0 for the group fields and bit ``l`` for lane ``l``
 group_sum1        128   S1 of lane ``l`` at ``32 l +: 32``, signed
 group_sum2        128   S2 of lane ``l``, signed
 group_gram11      128   g11 field of pixel ``l``, as received
@@ -281,10 +284,10 @@ fields are fixed in GLANDON-DDB Channel Interface, sections 6 to 8.
 ---------------------
 
 Flagged pixels leave as 128-bit records through a four-entry FIFO, and the
-channel stalls when the FIFO cannot take the next record. Every unit keeps a
-registered copy of the stall and applies it only through the enables of the
-clock gates of its pipeline registers, with no more than about 50 gates on one
-copy. Because the stall is registered, ``ddb_records`` raises it one entry
+channel stalls when the FIFO cannot take the next record. Every unit keeps
+registered copies of the stall and applies them only through the enables of
+the clock gates of its pipeline registers, with no more than about 50 gates
+on one copy. Because the stall is registered, ``ddb_records`` raises it one entry
 early. The camera writer is not stopped by the stall and keeps accepting beats
 while queue and ring space remain. ``ref_ready`` falls once the reference
 staging is full.
@@ -594,9 +597,19 @@ Each change after the freeze names the report it comes from.
   keeps the state binary as written. Reason: the rtl check of runs 4 and 5
   lists the bridge state among the registers whose next state it could not
   pair with the RTL's, after Yosys recoded it one-hot.
+- Regional clock gates (``ddb_reference``, ``ddb_solve``, ``ddb_channel``):
+  the Gram delay line and the solve unit's hold register are split by
+  reader, each part behind its own gates with kept copies of its enables,
+  the solve unit keeps one stall copy for each stage group, and
+  ``hold_valid`` joins the reference and solve units (section 6.2). Reason:
+  the clock-tree report of run 6, with ``clk`` at 415.0 ps mean insertion
+  and 120.0 ps skew at SS against about 300 ps and 30 ps, in which four
+  gates (``u_reference/u_gate_first``, ``u_gate_second``, ``u_gate_output``
+  and ``u_solve/u_hold_gate``) each clocked 427 to 499 registers spread over
+  most of the die.
 
-The changes add 52 um2 of standard cells at synthesis (15,456.6 um2 for
-15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5). The
+The first two changes add 52 um2 of standard cells at synthesis (15,456.6
+um2 for 15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5). The
 floorplan sizes the die from the synthesized area, so the outline grew by
 one row. The outline of the changed netlist, from the floorplan stage of
 run 6, is given below. It replaces that of section 5.9.
@@ -627,7 +640,61 @@ synthesis and hung on the register tree afterwards, next to their capture
 registers. Every pipeline register sits behind a ``ddb_clock_gate``. The
 ``hclk`` tree is local to the east edge.
 
-6.2 Power grid
+6.2 Clock gates
+---------------
+
+The ``clk`` domain has 174 clock gates in front of 12,742 register bits, as
+the RTL is elaborated. The sinks of every gate lie in one region, so that
+the tree can keep each gated branch local. A region's gates take their
+enables from that region's own registered copy of the stall. Where a gate's
+enable also holds another register, such as the Gram line's marker or the
+group valid, the region has its own copy of that register too. The copies
+load the same next state as the original, so the function is unchanged, and
+they are kept (``keep``) so that synthesis does not merge them.
+
+The gates are listed by region below. Register counts are bits of the
+elaborated RTL.
+
+============================= ===== ========= ===============================
+Region                        Gates Registers Enables from
+============================= ===== ========= ===============================
+Image buffer                  27    1,622     unit's stall copy, writer and
+                                              reader state
+Reference staging             13    3,180     unit's stall copy, staging
+                                              state
+Lane ``l``, pipeline          8     561       lane's stall copy, stage valids
+Lane ``l``, Gram fields of    3     3 x 96    part's stall and marker copies
+pixel ``l``
+Lane ``l``, held sums and     1     160       part's stall and group valid
+Gram fields (lanes 1 to 3)                    copies
+Solve stage 0                 8     391       group's stall copy, part copies
+                                              for the held and Gram group
+                                              fields
+Solve stages 1 to 2           12    292       group's stall copy, stage valids
+Solve stages 3 to 8           36    1,332     group's stall copy, stage valids
+Solve stages 9 to 16          27    1,537     group's stall copy, stage valids
+Records                       4     512       unit's stall copy, FIFO state
+============================= ===== ========= ===============================
+
+The Gram delay line holds three entries of 426 bits, and the solve unit's
+hold register 499 bits. Each is split by the reader of its fields. The Gram
+fields of pixel ``l`` (96 bits an entry) and the sums and Gram fields held
+for lane ``l`` (160 bits) follow that lane's path to the solve unit. The
+group fields (row, group, parity and threshold, 42 bits an entry, and 19
+held bits) go to solve stage 0. Every part has its own gates and its own
+kept copies of the stall and of ``marker[4]``, ``marker[6]`` or
+``group_valid``. The first entry of each part is loaded when the last phase
+of a group issues, as before. The solve unit keeps one stall copy for each
+of its four stage groups, so no copy drives more than 36 gates.
+
+In run 6 these four registers had one gate each, whose 427 to 499 sinks
+spread over most of the die. The branches below them took 175 to 183 ps,
+against 75 to 85 ps below compact gates (clock-tree trials on the placement
+of run 5), and the tree padded the other branches towards them. The routed
+tree of run 6 reached 415.0 ps mean insertion and 120.0 ps skew at SS,
+against the 300 ps and 30 ps aimed at.
+
+6.3 Power grid
 --------------
 
 The grid layers are listed below. M8 and M9 carry only power, and signals use
@@ -643,7 +710,7 @@ M8, M9 supply straps, the block's supply pins on M9
 M5     straps over each SRAM's M4 supply stripes
 ====== ========================================================
 
-6.3 IR drop
+6.4 IR drop
 -----------
 
 The static drop is at most 3% per rail, 21 mV of the 0.7 V typical supply, at
