@@ -612,7 +612,10 @@ The first two changes add 52 um2 of standard cells at synthesis (15,456.6
 um2 for 15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5). The
 floorplan sizes the die from the synthesized area, so the outline grew by
 one row. The outline of the changed netlist, from the floorplan stage of
-run 6, is given below. It replaces that of section 5.9.
+run 6, is given below. It replaces that of section 5.9. The regional clock
+gates came later and add 203 cells and 10.0 um2 (73,681 cells and 15,466.6
+um2, SRAMs included, with 174 ICGx1 cells for 159, from ``make synth`` of
+commit d8b07a5). No floorplan has been built from that netlist yet.
 
 =============================== ==========================================
 Item                            Run 6
