@@ -56,7 +56,7 @@ set units [$block getDbUnitsPerMicron]
 set pin_x [expr {double([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2 / $units}]
 set pin_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $units}]
 set core_box [$block getCoreArea]
-set buffer_y [expr {max($pin_y, double([$core_box yMin]) / $units)}]
+set buffer_y [expr {max(double([$core_box yMin]) / $units, min($pin_y, double([$core_box yMax]) / $units - 0.27))}]
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk \
   -location [list $pin_x $buffer_y] -buffer_name clk_pin_buffer -net_name clk_trunk
 set pin_buffer [$block findInst clk_pin_buffer]

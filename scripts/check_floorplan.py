@@ -43,7 +43,7 @@ AHB_PORTS = re.compile(r"^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready|hreadyou
 EDGES = [
     (re.compile(r"^(img_|ref_)"), "west"),
     (re.compile(r"^rst_n$"), "west"),
-    (re.compile(r"^clk$"), "south"),
+    (re.compile(r"^clk$"), "north"),
     (re.compile(r"^rec_"), "east"),
     (AHB_PORTS, "east"),
     (re.compile(r"^(hclk|hresetn)$"), "east"),

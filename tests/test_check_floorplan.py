@@ -86,7 +86,7 @@ def good_layout():
         box[3] = box[1] + (box[3] - box[1]) * scale
 
     middle = (DIE[1] + DIE[3]) / 2
-    pins = [pin("clk", "south", band_east + 30.0, "M5"), pin("rst_n", "west", middle + 0.5, "M4"),
+    pins = [pin("clk", "north", band_east + 30.0, "M7"), pin("rst_n", "west", middle + 0.5, "M4"),
             pin("img_valid", "west", middle - 2.0, "M4"), pin("ref_valid", "west", middle + 2.0, "M4"),
             pin("rec_valid", "east", 20.0, "M4"), pin("hsel", "east", 60.0, "M4"),
             pin("hclk", "east", 62.0, "M4"), pin("scan_en", "east", 90.0, "M4"),
