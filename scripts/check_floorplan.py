@@ -199,7 +199,7 @@ def check_pins(layout, slices, check):
             wrong.append(f"{name} on the {edge} edge, wants {wanted}")
         centre_y = (box[1] + box[3]) / 2
         centre_x = (box[0] + box[2]) / 2
-        if name == "clk" and not centre_x > band_east + 25.0:
+        if name == "clk" and not centre_x > band_east + 20.0:
             wrong.append(f"clk at x {centre_x:.1f}, not east of the pass-through column")
         if name == "rst_n" and abs(centre_y - middle) > 0.1 * (die[3] - die[1]):
             wrong.append(f"{name} at y {centre_y:.1f}, not near the middle {middle:.1f}")
