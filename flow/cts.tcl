@@ -57,9 +57,9 @@ set pin_x [expr {double([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2 / $un
 set pin_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $units}]
 set core_box [$block getCoreArea]
 set buffer_y [expr {max(double([$core_box yMin]) / $units, min($pin_y, double([$core_box yMax]) / $units - 0.27))}]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk \
-  -location [list $pin_x $buffer_y] -buffer_name clk_pin_buffer -net_name clk_trunk
-set pin_buffer [$block findInst clk_pin_buffer]
+set pin_buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net clk \
+  -location [list $pin_x $buffer_y] -buffer_name clk_pin_buffer -net_name clk_trunk]
+set pin_buffer [$block findInst [get_full_name $pin_buffer]]
 lassign [centre $pin_buffer] buffer_x buffer_y
 puts [format "CTS clk_pin_buffer at %.2f %.2f, pin at %.2f %.2f" \
   [expr {double($buffer_x) / $units}] [expr {double($buffer_y) / $units}] $pin_x $pin_y]
