@@ -385,8 +385,10 @@ cell area is about 7,600 um2, and the eight SRAMs take 8 x 16.72 x 42.0 =
 5,618 um2. A core that holds these 13,218 um2 at 53% has 24,940 um2, which at
 3:2 is 193.4 x 128.9 um. The core is planned at about 195 x 130 um (25,350
 um2, 52%), so that the two SRAM rows and the corridor between them fill the
-height. The exact outline comes from the first synthesis and is fixed at RTL
-freeze. Coordinates below are from the lower-left corner of the core.
+height. The exact outline came from the first synthesis and was fixed at
+RTL freeze. The floorplan stage now takes the frozen outline of section 5.10
+as its input, so later netlist changes move the utilization and never the
+die. Coordinates below are from the lower-left corner of the core.
 
 5.2 SRAM band
 -------------
@@ -480,8 +482,9 @@ edge beside their pins.
 
 The pin edges are fixed by the requirements. The camera and reference pins
 lie on the west edge within the corridor's span (y = 42 to 88 um), so every
-input register sits directly behind its pin, and ``clk`` and ``rst_n`` lie in
-the middle of that span. West and east pins use M4 and M6, south and north
+input register sits directly behind its pin, and ``rst_n`` lies in the
+middle of that span. ``clk`` lies on the north edge east of the pass-through
+column (section 6.1). West and east pins use M4 and M6, south and north
 pins M5 and M7. The south and north pins lie within the pass-through column,
 with ``thru_out[i]`` at the same x as ``thru_in[i]``. The supply pins are the
 M9 straps.
@@ -492,11 +495,11 @@ every second track of each layer.
 ====== ==================================== ===== ====== ======= ======== =====
 Edge   Ports                                Pins  Span   Layers  Sites    Use
 ====== ==================================== ===== ====== ======= ======== =====
-West   camera, reference, clk, rst_n        358   46 um  M4, M6  838      43%
+West   camera, reference, rst_n             357   46 um  M4, M6  838      43%
 East   records, AHB-Lite, hclk, hresetn,    236   130 um M4, M6  2,369    10%
        scan
 South  thru_in                              264   18 um  M5, M7  327      81%
-North  thru_out                             264   18 um  M5, M7  327      81%
+North  thru_out, clk                        265   18 um  M5, M7  327      81%
 ====== ==================================== ===== ====== ======= ======== =====
 
 5.7 Region densities
@@ -634,9 +637,15 @@ Utilization at floorplan        52.93% (9,952.9 um2 of cells after tie and
 6.1 Clock tree
 --------------
 
-The ``clk`` tree starts at the west-middle pin and is built from BUFx12
-buffers, with its wires estimated and routed on M5 (``set_wire_rc -clock`` on
-M5). It aims at about 300 ps of insertion delay and 30 ps of skew. Registers
+The ``clk`` pin stands on the north edge at x = 120 um, the edge point
+nearest the centroid of the clock's 13,577 registers and gates (117.6, 74.7
+um after global placement in run 7) that the pass-through column leaves
+free. A BUFx12 beside the pin drives the trunk to the tree root, because
+the port's own BUFx2 driver cost about 47 ps over the 112 um from the old
+west-middle pin to the root (clock-tree trials of run 6). The tree is built
+from BUFx12 buffers without dummy loads, with its wires estimated and routed
+on M4 to M7 (``set_wire_rc -clock`` on M5). It aims at about 300 ps of
+insertion delay and 30 ps of skew, and at most 350 ps and 50 ps at SS. Registers
 on port paths stay within 30 ps of the mean arrival, from which the port
 budgets count. The SRAM clock pins are taken off the tree during clock tree
 synthesis and hung on the register tree afterwards, next to their capture

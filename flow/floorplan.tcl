@@ -140,7 +140,7 @@ set column_x1   [expr {$column_x0 + 18.0}]
 
 # North: the compute clock, at the edge point nearest the centroid of its
 # 13,577 registers and gates (117.6, 74.7 um after global placement in run
-# A) that the pass-through column leaves free. The west-middle pin of run 6
+# 7) that the pass-through column leaves free. The west-middle pin of run 6
 # stood 112 um from the tree root.
 set clock_pin_x 120.0
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$clock_pin_x - 1.0}] [expr {$clock_pin_x + 1.0}]] \
