@@ -2,7 +2,7 @@
 # eco.tcl  Timing ECO on the routed database
 # ============================================================================
 
-# Two modes, chosen by ECO_MODE:
+# ECO_MODE names one mode, or several to run in turn ("repair swap"):
 #
 # swap (the default) changes only threshold-voltage flavours between the
 # LVT and SLVT masters of a cell. Both flavours share one footprint and one
@@ -12,12 +12,14 @@
 # data-path cells where the setup slack through the cell allows it. What
 # footprint-preserving swaps cannot mend is reported and left.
 #
-# reroute repairs with repair_design, repair_timing and hold buffers, then
-# legalizes the new and resized cells and reroutes the nets whose pins
-# changed or moved. OpenROAD's detailed router sweeps the whole die again
-# for that (run 5: 30 minutes for its first iteration at 86,000 cells,
-# 2,551 violations, and 1,455 at 90% of the second), so it costs about a
-# full detailed route.
+# repair adds buffers and resizes cells with repair_design and
+# repair_timing, legalizes only the new and resized cells, and reroutes
+# only the nets whose pins changed or moved. It re-extracts, and the stage
+# fails when routing violations or any miss remain after the last mode.
+#
+# reroute repairs like repair but reroutes across the whole die, which in
+# OpenROAD takes about a full detailed route (run 5: 30 minutes for its
+# first iteration at 86,000 cells). It runs alone.
 #
 # A database that meets timing at both corners passes through unchanged.
 
@@ -46,9 +48,28 @@ proc misses {} {
   return $count
 }
 
-# Pins over their slew or load limit
+# Pins over their slew, load or fanout limit. The fanout count crashes
+# OpenSTA unless a fanout report has run first, so one is run and dropped.
+proc electrical_counts {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  sta::redirect_string_end
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [tcl::mathop::+ {*}[electrical_counts]]
+}
+
+set eco_modes [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
+foreach mode $eco_modes {
+  if {$mode ni {swap repair reroute}} {
+    error "ECO_MODE takes swap, repair or reroute, not $mode"
+  }
+}
+if {"reroute" in $eco_modes && [llength $eco_modes] > 1} {
+  error "ECO_MODE reroute runs alone"
 }
 
 # ECO_SKIP=1 passes the database through with its misses, for a run that
@@ -59,95 +80,47 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   exit
 }
 
-puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
+puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew, load or fanout misses"
 if {[misses] == 0 && [electrical_misses] == 0} {
-  puts "ECO none: no setup, hold, slew or load miss at either corner"
+  puts "ECO none: no setup, hold, slew, load or fanout miss at either corner"
   write_db $build_dir/6_4_eco.odb
   exit
 }
 
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
-if {$eco_mode ni {swap reroute}} {
-  error "ECO_MODE must be swap or reroute, not $eco_mode"
-}
-puts "ECO mode $eco_mode"
-
-if {$eco_mode eq "swap"} {
-  source [file join [file dirname [info script]] eco_swap.tcl]
-  eco_swap_all
-  puts "ECO changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
-  puts "ECO rerouted_nets 0"
-  write_db $build_dir/6_4_eco.odb
-  report_corner_summary 6_4_eco
-  puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
-  exit
-}
-
-# Where every cell stands before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Slew and load first: in run 4 the routes of the pass-through bus crossed
-# the die on an INVx1 (u_thru/south_stage[154], 122 um, 34.6 fF of wire),
-# which global-route parasitics had put at 238 ps of slew and extraction at
-# 473 ps, against the library's 320 ps.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells 2
-
-# Only new and resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+set flow_dir [file dirname [info script]]
+foreach mode $eco_modes {
+  puts "ECO mode $mode"
+  source [file join $flow_dir eco_$mode.tcl]
+  if {$mode eq "swap"} {
+    eco_swap_all
+    puts "ECO swap changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO changed_cells [llength $changed]"
 
-# Nets on a new, resized or moved cell lose their wires and are routed anew
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO rerouted_nets [dict size $touched]"
+report_corner_summary 6_4_eco
+set timing_left     [misses]
+set electrical_left [electrical_misses]
+puts "ECO after: $timing_left corner and side(s) missing timing, $electrical_left slew, load or fanout misses"
 
-global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/6_4_eco.drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
+# A failed repair is kept under its own name, so that make never takes it
+# for the stage's result.
+if {"repair" in $eco_modes} {
+  set faults {}
+  if {!$eco_routed} {
+    lappend faults "nets left unrouted"
+  }
+  if {$eco_route_violations > 0} {
+    lappend faults "$eco_route_violations routing violations"
+  }
+  if {$timing_left > 0} {
+    lappend faults "$timing_left corner and side(s) missing timing"
+  }
+  if {$electrical_left > 0} {
+    lappend faults "$electrical_left slew, load or fanout misses"
+  }
+  if {[llength $faults]} {
+    write_db $build_dir/6_4_eco.failed.odb
+    error "ECO repair failed: [join $faults {, }]"
+  }
 }
 write_db $build_dir/6_4_eco.odb
-
-extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
-report_corner_summary 6_4_eco
-puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
