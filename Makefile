@@ -149,6 +149,7 @@ final: $(BUILD)/6_final.odb
 gds:   $(BUILD)/6_final.gds
 
 CORNER_TCL := flow/corners.tcl flow/common.tcl
+ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_reroute.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -160,7 +161,7 @@ $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE))
+	$(call content_stamp,$< flow/eco.tcl $(ECO_TCL) flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE))
 
 $(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
 	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -179,11 +180,20 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 
 # The timing ECO on the routed database; unchanged where timing is met.
 # ECO_MODE=swap (default) changes only LVT and SLVT flavours and keeps every
-# wire; ECO_MODE=reroute repairs with new cells and reroutes (a full
-# detailed route's time, see flow/eco.tcl).
+# wire. ECO_MODE=repair adds buffers and resizes, then reroutes only the
+# changed nets, and fails if routing violations or misses remain.
+# ECO_MODE="repair swap" runs both in turn, each in its own session, and only
+# the last writes 6_4_eco.odb. ECO_MODE=reroute is the earlier, unchecked
+# form of repair.
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
-	mkdir -p $(LOGS) $(REPORTS) && NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE) \
-	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/6_4_eco.log
+	mkdir -p $(LOGS) $(REPORTS) && rm -f $(LOGS)/6_4_eco.log && input=6_3_route && \
+	for step in $(ECO_MODE); do \
+	  if [ $$step = $(lastword $(ECO_MODE)) ]; then output=6_4_eco; else output=6_4_eco_$$step; fi; \
+	  NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) ECO_MODE="$(ECO_MODE)" ECO_STEP=$$step \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee -a $(LOGS)/6_4_eco.log; \
+	  input=$$output; \
+	done
 
 # Fill, the final database, its DEF and its netlist
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash

@@ -2,7 +2,13 @@
 # eco.tcl  Timing ECO on the routed database
 # ============================================================================
 
-# ECO_MODE names one mode, or several to run in turn ("repair swap"):
+# ECO_MODE names one mode, or several to run in turn ("repair swap"). Each
+# mode runs in an OpenROAD session of its own (ECO_STEP), which reads the
+# database and extraction named by ECO_INPUT and writes ECO_OUTPUT, because
+# extraction rewrites the routed wires in memory: a database written after
+# extract_parasitics differed from the router's on M2 to M4, and the detailed
+# router stopped on it (pin not visited). Every routed database is therefore
+# written before its extraction.
 #
 # swap (the default) changes only threshold-voltage flavours between the
 # LVT and SLVT masters of a cell. Both flavours share one footprint and one
@@ -14,26 +20,50 @@
 #
 # repair adds buffers and resizes cells with repair_design and
 # repair_timing, legalizes only the new and resized cells, and reroutes
-# only the nets whose pins changed or moved. It re-extracts, and the stage
-# fails when routing violations or any miss remain after the last mode.
+# only the nets whose pins changed or moved. The detailed router still
+# passes over the whole die, since it has no option to confine its work to
+# a region. The stage fails when routing violations remain, or when any
+# miss remains after the last mode.
 #
-# reroute repairs like repair but reroutes across the whole die, which in
-# OpenROAD takes about a full detailed route (run 5: 30 minutes for its
-# first iteration at 86,000 cells). It runs alone.
+# reroute is the earlier form of repair, without its checks. It runs alone.
 #
 # A database that meets timing at both corners passes through unchanged.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
-load_corner_stage $build_dir/6_3_route.odb {slow fast}
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set eco_modes  [eco_setting ECO_MODE swap]
+set eco_step   [eco_setting ECO_STEP $eco_modes]
+set eco_input  [eco_setting ECO_INPUT 6_3_route]
+set eco_output [eco_setting ECO_OUTPUT 6_4_eco]
+foreach mode $eco_modes {
+  if {$mode ni {swap repair reroute}} {
+    error "ECO_MODE takes swap, repair or reroute, not $mode"
+  }
+}
+if {[llength [lsort -unique $eco_modes]] != [llength $eco_modes]} {
+  error "ECO_MODE names a mode twice: $eco_modes"
+}
+if {"reroute" in $eco_modes && [llength $eco_modes] > 1} {
+  error "ECO_MODE reroute runs alone"
+}
+if {$eco_step ni $eco_modes} {
+  error "ECO_STEP $eco_step is not one of ECO_MODE $eco_modes"
+}
+set eco_last [expr {$eco_step eq [lindex $eco_modes end]}]
+
+load_corner_stage $build_dir/$eco_input.odb {slow fast}
 if {![grt::have_routes]} {
-  error "6_3_route.odb holds no global routes"
+  error "$eco_input.odb holds no global routes"
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_3_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
-report_corner_summary 6_4_eco_before
+report_corner_summary ${eco_output}_before
 
 set block [ord::get_db_block]
 
@@ -62,65 +92,60 @@ proc electrical_misses {} {
   return [tcl::mathop::+ {*}[electrical_counts]]
 }
 
-set eco_modes [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
-foreach mode $eco_modes {
-  if {$mode ni {swap repair reroute}} {
-    error "ECO_MODE takes swap, repair or reroute, not $mode"
-  }
-}
-if {"reroute" in $eco_modes && [llength $eco_modes] > 1} {
-  error "ECO_MODE reroute runs alone"
-}
-
 # ECO_SKIP=1 passes the database through with its misses, for a run that
 # is to reach sign-off without the ECO's second detailed route.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   puts "ECO skipped by ECO_SKIP=1 with [misses] corner and side(s) missing timing"
-  write_db $build_dir/6_4_eco.odb
+  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
 
 puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew, load or fanout misses"
 if {[misses] == 0 && [electrical_misses] == 0} {
   puts "ECO none: no setup, hold, slew, load or fanout miss at either corner"
-  write_db $build_dir/6_4_eco.odb
+  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
 
-set flow_dir [file dirname [info script]]
-foreach mode $eco_modes {
-  puts "ECO mode $mode"
-  source [file join $flow_dir eco_$mode.tcl]
-  if {$mode eq "swap"} {
-    eco_swap_all
-    puts "ECO swap changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
-  }
+# Each mode writes its database as $eco_output.new.odb, before any
+# extraction, and the checks below give it its name.
+puts "ECO mode $eco_step of $eco_modes"
+source [file join [file dirname [info script]] eco_$eco_step.tcl]
+if {$eco_step eq "swap"} {
+  eco_swap_all
+  puts "ECO swap changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
+  write_db $build_dir/$eco_output.new.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
 }
 
-report_corner_summary 6_4_eco
+report_corner_summary $eco_output
 set timing_left     [misses]
 set electrical_left [electrical_misses]
 puts "ECO after: $timing_left corner and side(s) missing timing, $electrical_left slew, load or fanout misses"
 
 # A failed repair is kept under its own name, so that make never takes it
 # for the stage's result.
-if {"repair" in $eco_modes} {
-  set faults {}
+set faults {}
+if {$eco_step eq "repair"} {
   if {!$eco_routed} {
     lappend faults "nets left unrouted"
   }
   if {$eco_route_violations > 0} {
     lappend faults "$eco_route_violations routing violations"
   }
+}
+if {"repair" in $eco_modes && $eco_last} {
   if {$timing_left > 0} {
     lappend faults "$timing_left corner and side(s) missing timing"
   }
   if {$electrical_left > 0} {
     lappend faults "$electrical_left slew, load or fanout misses"
   }
-  if {[llength $faults]} {
-    write_db $build_dir/6_4_eco.failed.odb
-    error "ECO repair failed: [join $faults {, }]"
-  }
 }
-write_db $build_dir/6_4_eco.odb
+if {[llength $faults]} {
+  file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.failed.odb
+  error "ECO $eco_step failed: [join $faults {, }]"
+}
+file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.odb

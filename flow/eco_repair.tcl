@@ -59,40 +59,6 @@ proc eco_wire_shapes {block} {
   return $shapes
 }
 
-# Route guides of one net, and of every signal net
-proc eco_net_guides {net} {
-  set list {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend list [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  return $list
-}
-
-proc eco_guides {block} {
-  set guides [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set guides [$net getName] [eco_net_guides $net]
-    }
-  }
-  return $guides
-}
-
-proc eco_restore_guides {net guides} {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $guides {
-    lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-}
-
 # LVT and SLVT masters of one cell share their footprint and pin shapes
 proc eco_same_footprint {old new} {
   set pattern {^(.*_ASAP7_75t_)(R|L|SL)$}
@@ -122,7 +88,6 @@ proc eco_slacks {} {
 set eco_cells_before    [eco_cell_states $block]
 set eco_pins_before     [eco_net_pins $block]
 set eco_shapes_before   [eco_wire_shapes $block]
-set eco_guides_before   [eco_guides $block]
 set eco_slacks_before   [eco_slacks]
 set eco_electric_before [electrical_counts]
 
@@ -138,7 +103,7 @@ set eco_electric_before [electrical_counts]
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_3_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 
 # Slew, capacitance and fanout at the flow's wire-length limit, then setup
@@ -247,27 +212,18 @@ dict for {name flag} $eco_reroute {
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# The global router also rewrites the guides of nets that repair_timing
-# touched and then restored, and the detailed router stops on those nets
-# (pin not visited) while it keeps their wires. Their old guides are put
-# back, so that every net off the list keeps wires and guides as routed.
+# Overflow in a few global cells is left to the detailed router, whose
+# violation count decides the stage.
 eco_step global_route {
-  global_route -end_incremental -verbose
-  set eco_guides_restored 0
-  dict for {name guides} $eco_guides_before {
-    if {[dict exists $eco_reroute $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[eco_net_guides $net] ne $guides} {
-      eco_restore_guides $net $guides
-      incr eco_guides_restored
-    }
-  }
+  global_route -end_incremental -allow_congestion -verbose
 }
 
+# On a routed database the router's first pass routes only the nets without
+# wires and keeps every other wire, and later passes rip up only around
+# violations. Each pass still visits every part of the die.
 eco_step detailed_route {
   detailed_route \
-    -output_drc $report_dir/6_4_eco.drc.rpt \
+    -output_drc $report_dir/$eco_output.drc.rpt \
     -verbose 1
 }
 set eco_route_violations [drt::detailed_route_num_drvs]
@@ -287,13 +243,14 @@ dict for {name shape} $eco_shapes_after {
 # Extraction and report
 # ----------------------------------------------------------------------------
 
+write_db $build_dir/$eco_output.new.odb
 eco_step extract {
-  extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
+  extract_and_annotate $build_dir/$eco_output.spef {slow fast}
 }
 set eco_slacks_after   [eco_slacks]
 set eco_electric_after [electrical_counts]
 
-set channel [open $report_dir/6_4_eco.repair.rpt w]
+set channel [open $report_dir/$eco_output.repair.rpt w]
 puts $channel [format "%-26s %10s" item count]
 foreach {item value} [list \
     cells_added           [llength $eco_added] \
@@ -302,7 +259,6 @@ foreach {item value} [list \
     cells_removed         $eco_removed \
     cells_moved           $eco_moved \
     nets_rerouted         [dict size $eco_reroute] \
-    guides_restored       $eco_guides_restored \
     other_nets_rewired    [llength $eco_disturbed] \
     routing_violations    $eco_route_violations \
     design_routed         $eco_routed] {
@@ -332,7 +288,7 @@ if {[llength $eco_disturbed]} {
 }
 close $channel
 
-set channel [open $report_dir/6_4_eco.rerouted.rpt w]
+set channel [open $report_dir/$eco_output.rerouted.rpt w]
 foreach name [lsort [dict keys $eco_reroute]] {
   puts $channel $name
 }

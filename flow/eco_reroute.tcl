@@ -60,10 +60,11 @@ puts "ECO rerouted_nets [dict size $touched]"
 
 global_route -end_incremental
 detailed_route \
-  -output_drc $report_dir/6_4_eco.drc.rpt \
+  -output_drc $report_dir/$eco_output.drc.rpt \
   -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted after the ECO"
 }
+write_db $build_dir/$eco_output.new.odb
 
-extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
+extract_and_annotate $build_dir/$eco_output.spef {slow fast}
