@@ -91,6 +91,19 @@ set eco_shapes_before   [eco_wire_shapes $block]
 set eco_slacks_before   [eco_slacks]
 set eco_electric_before [electrical_counts]
 
+# Wires are held off their nets during the repair. The resizer destroys the
+# wire of every net that it edits, also for a move that it takes back, and
+# the router would then route those nets again although nothing on them
+# changed.
+set eco_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    $wire detach
+    dict set eco_wires [$net getName] $wire
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -201,10 +214,12 @@ dict for {name state} $eco_cells_after {
   }
 }
 
-dict for {name flag} $eco_reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+dict for {name wire} $eco_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $eco_reroute $name]} {
     odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
   }
 }
 
@@ -216,6 +231,15 @@ dict for {name flag} $eco_reroute {
 # violation count decides the stage.
 eco_step global_route {
   global_route -end_incremental -allow_congestion -verbose
+}
+
+# Nets that the router will route: every signal net without a wire
+set eco_unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr eco_unwired
+  }
 }
 
 # On a routed database the router's first pass routes only the nets without
@@ -259,6 +283,7 @@ foreach {item value} [list \
     cells_removed         $eco_removed \
     cells_moved           $eco_moved \
     nets_rerouted         [dict size $eco_reroute] \
+    nets_without_wire     $eco_unwired \
     other_nets_rewired    [llength $eco_disturbed] \
     routing_violations    $eco_route_violations \
     design_routed         $eco_routed] {
