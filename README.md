@@ -93,7 +93,8 @@ and 100 C with 5% OCV.
   FF (run 6). 131 pins hang on the tie net that drives the output port
   `record_data[22]` and 133 loads (0.907 ns at SS), and 50 on one AND2x2 in
   `u_image_buffer` with 64 loads (0.344 ns). Why the flow leaves the tie net
-  joined is not yet analysed. The swap ECO cannot add buffers.
+  joined is not yet analysed. The swap ECO cannot add buffers, and the
+  repair ECO (`ECO_MODE=repair`), which can, has not been run on this design.
 - The `rtl` check: 109 of 13,627 registers' and 66 of 600 SRAM inputs' next
   states differ from the RTL (run 6, from 180 registers in run 5), with 57
   RTL and 37 netlist registers without a partner: merged equal bits, the
@@ -114,8 +115,12 @@ and 100 C with 5% OCV.
   die, so it is not yet a fixed input.
 - The corridor reaches 55.4% density after timing repair at placement (51.0%
   at global placement, where the limit is judged; run 2).
-- The rerouting ECO (`ECO_MODE=reroute`) runs at the pace of a full detailed
-  route in OpenROAD (run 5).
+- The repair ECO (`ECO_MODE=repair`) reroutes only the nets whose pins
+  changed or moved, but OpenROAD's detailed router visits the whole die in
+  every pass and offers no option to confine it. Its time on this design is
+  therefore expected near that of the rerouting ECO of run 5 (30 minutes for
+  the first pass at 86,000 cells). It has been run only outside this
+  repository, on a small routed block.
 - Two mutants survive that no port can show: a lane clock-gate enable during
   reset (hidden by the minimum reset length) and the bridge's write-data
   age wrapping while a launch waits, which reloads the write data while an
@@ -141,7 +146,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
-| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=reroute` repairs with new cells and reroutes; `ECO_SKIP=1` passes the routed database through) |
+| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers, resizes and reroutes the changed nets, `ECO_MODE="repair swap"` runs both in turn, `ECO_MODE=reroute` is the earlier unchecked repair, `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | scan shift, four-state reset run, SLVT share and accumulator-loop report on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
