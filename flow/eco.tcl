@@ -2,13 +2,7 @@
 # eco.tcl  Timing ECO on the routed database
 # ============================================================================
 
-# ECO_MODE names one mode, or several to run in turn ("repair swap"). Each
-# mode runs in an OpenROAD session of its own (ECO_STEP), which reads the
-# database and extraction named by ECO_INPUT and writes ECO_OUTPUT, because
-# extraction rewrites the routed wires in memory: a database written after
-# extract_parasitics differed from the router's on M2 to M4, and the detailed
-# router stopped on it (pin not visited). Every routed database is therefore
-# written before its extraction.
+# ECO_MODE names one mode, or several to run in turn ("repair swap").
 #
 # swap (the default) changes only threshold-voltage flavours between the
 # LVT and SLVT masters of a cell. Both flavours share one footprint and one
@@ -55,6 +49,13 @@ if {$eco_step ni $eco_modes} {
   error "ECO_STEP $eco_step is not one of ECO_MODE $eco_modes"
 }
 set eco_last [expr {$eco_step eq [lindex $eco_modes end]}]
+
+# Each mode runs in a session of its own, which reads the database and
+# extraction named by ECO_INPUT and writes ECO_OUTPUT. Extraction rewrites
+# the routed wires in memory: a database written after it differed from the
+# router's on M2 to M4, and a later detailed route stopped on it (pin not
+# visited). So every routed database is written before its extraction, and
+# a mode that follows a reroute starts from the written one.
 
 load_corner_stage $build_dir/$eco_input.odb {slow fast}
 if {![grt::have_routes]} {
@@ -146,6 +147,6 @@ if {"repair" in $eco_modes && $eco_last} {
 }
 if {[llength $faults]} {
   file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.failed.odb
-  error "ECO $eco_step failed: [join $faults {, }]"
+  error "ECO $eco_modes failed: [join $faults {, }]"
 }
 file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.odb
