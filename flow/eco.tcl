@@ -2,7 +2,7 @@
 # eco.tcl  Timing ECO on the routed database
 # ============================================================================
 
-# Two modes, chosen by ECO_MODE:
+# ECO_MODE names one mode, or several to run in turn ("repair swap").
 #
 # swap (the default) changes only threshold-voltage flavours between the
 # LVT and SLVT masters of a cell. Both flavours share one footprint and one
@@ -12,26 +12,59 @@
 # data-path cells where the setup slack through the cell allows it. What
 # footprint-preserving swaps cannot mend is reported and left.
 #
-# reroute repairs with repair_design, repair_timing and hold buffers, then
-# legalizes the new and resized cells and reroutes the nets whose pins
-# changed or moved. OpenROAD's detailed router sweeps the whole die again
-# for that (run 5: 30 minutes for its first iteration at 86,000 cells,
-# 2,551 violations, and 1,455 at 90% of the second), so it costs about a
-# full detailed route.
+# repair adds buffers and resizes cells with repair_design and
+# repair_timing, legalizes only the new and resized cells, and reroutes
+# only the nets whose pins changed or moved. The detailed router still
+# passes over the whole die, since it has no option to confine its work to
+# a region. The stage fails when routing violations remain, or when any
+# miss remains after the last mode.
+#
+# reroute is the earlier form of repair, without its checks. It runs alone.
 #
 # A database that meets timing at both corners passes through unchanged.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
-load_corner_stage $build_dir/6_3_route.odb {slow fast}
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set eco_modes  [eco_setting ECO_MODE swap]
+set eco_step   [eco_setting ECO_STEP $eco_modes]
+set eco_input  [eco_setting ECO_INPUT 6_3_route]
+set eco_output [eco_setting ECO_OUTPUT 6_4_eco]
+foreach mode $eco_modes {
+  if {$mode ni {swap repair reroute}} {
+    error "ECO_MODE takes swap, repair or reroute, not $mode"
+  }
+}
+if {[llength [lsort -unique $eco_modes]] != [llength $eco_modes]} {
+  error "ECO_MODE names a mode twice: $eco_modes"
+}
+if {"reroute" in $eco_modes && [llength $eco_modes] > 1} {
+  error "ECO_MODE reroute runs alone"
+}
+if {$eco_step ni $eco_modes} {
+  error "ECO_STEP $eco_step is not one of ECO_MODE $eco_modes"
+}
+set eco_last [expr {$eco_step eq [lindex $eco_modes end]}]
+
+# Each mode runs in a session of its own, which reads the database and
+# extraction named by ECO_INPUT and writes ECO_OUTPUT. Extraction rewrites
+# the routed wires in memory: a database written after it differed from the
+# router's on M2 to M4, and a later detailed route stopped on it (pin not
+# visited). So every routed database is written before its extraction, and
+# a mode that follows a reroute starts from the written one.
+
+load_corner_stage $build_dir/$eco_input.odb {slow fast}
 if {![grt::have_routes]} {
-  error "6_3_route.odb holds no global routes"
+  error "$eco_input.odb holds no global routes"
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_3_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
-report_corner_summary 6_4_eco_before
+report_corner_summary ${eco_output}_before
 
 set block [ord::get_db_block]
 
@@ -46,108 +79,74 @@ proc misses {} {
   return $count
 }
 
-# Pins over their slew or load limit
+# Pins over their slew, load or fanout limit. The fanout count crashes
+# OpenSTA unless a fanout report has run first, so one is run and dropped.
+proc electrical_counts {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  sta::redirect_string_end
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
 proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [tcl::mathop::+ {*}[electrical_counts]]
 }
 
 # ECO_SKIP=1 passes the database through with its misses, for a run that
 # is to reach sign-off without the ECO's second detailed route.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   puts "ECO skipped by ECO_SKIP=1 with [misses] corner and side(s) missing timing"
-  write_db $build_dir/6_4_eco.odb
+  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
 
-puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
+puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew, load or fanout misses"
 if {[misses] == 0 && [electrical_misses] == 0} {
-  puts "ECO none: no setup, hold, slew or load miss at either corner"
-  write_db $build_dir/6_4_eco.odb
+  puts "ECO none: no setup, hold, slew, load or fanout miss at either corner"
+  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
 
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
-if {$eco_mode ni {swap reroute}} {
-  error "ECO_MODE must be swap or reroute, not $eco_mode"
-}
-puts "ECO mode $eco_mode"
-
-if {$eco_mode eq "swap"} {
-  source [file join [file dirname [info script]] eco_swap.tcl]
+# Each mode writes its database as $eco_output.new.odb, before any
+# extraction, and the checks below give it its name.
+puts "ECO mode $eco_step of $eco_modes"
+source [file join [file dirname [info script]] eco_$eco_step.tcl]
+if {$eco_step eq "swap"} {
   eco_swap_all
-  puts "ECO changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
-  puts "ECO rerouted_nets 0"
-  write_db $build_dir/6_4_eco.odb
-  report_corner_summary 6_4_eco
-  puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
-  exit
+  puts "ECO swap changed_cells [llength $::eco_swapped] (threshold-voltage swaps only)"
+  write_db $build_dir/$eco_output.new.odb
+  file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
 }
 
-# Where every cell stands before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+report_corner_summary $eco_output
+set timing_left     [misses]
+set electrical_left [electrical_misses]
+puts "ECO after: $timing_left corner and side(s) missing timing, $electrical_left slew, load or fanout misses"
 
-# Slew and load first: in run 4 the routes of the pass-through bus crossed
-# the die on an INVx1 (u_thru/south_stage[154], 122 um, 34.6 fF of wire),
-# which global-route parasitics had put at 238 ps of slew and extraction at
-# 473 ps, against the library's 320 ps.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells 2
-
-# Only new and resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+# A failed repair is kept under its own name, so that make never takes it
+# for the stage's result.
+set faults {}
+if {$eco_step eq "repair"} {
+  if {!$eco_routed} {
+    lappend faults "nets left unrouted"
+  }
+  if {$eco_route_violations > 0} {
+    lappend faults "$eco_route_violations routing violations"
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO changed_cells [llength $changed]"
-
-# Nets on a new, resized or moved cell lose their wires and are routed anew
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+if {"repair" in $eco_modes && $eco_last} {
+  if {$timing_left > 0} {
+    lappend faults "$timing_left corner and side(s) missing timing"
+  }
+  if {$electrical_left > 0} {
+    lappend faults "$electrical_left slew, load or fanout misses"
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {[llength $faults]} {
+  file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.failed.odb
+  error "ECO $eco_modes failed: [join $faults {, }]"
 }
-puts "ECO rerouted_nets [dict size $touched]"
-
-global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/6_4_eco.drc.rpt \
-  -verbose 1
-if {![design_is_routed]} {
-  error "nets left unrouted after the ECO"
-}
-write_db $build_dir/6_4_eco.odb
-
-extract_and_annotate $build_dir/6_4_eco.spef {slow fast}
-report_corner_summary 6_4_eco
-puts "ECO after: [misses] corner and side(s) missing timing, [electrical_misses] slew or load misses"
+file rename -force $build_dir/$eco_output.new.odb $build_dir/$eco_output.odb
