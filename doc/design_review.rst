@@ -165,3 +165,108 @@ gating slack of the clock-gate enables.
 The accumulator loop, the SRAM read, the port budgets, the pin counts, the
 pass-through, the clock plan and the SLVT share were recomputed and found
 within their budgets.
+
+3 Regional clock gates
+======================
+
+The changed clock plan, with a gate for each region and a stall copy for
+each region (GLANDON-DDB Channel Specification, sections 2.1, 5.10 and 6.2),
+was worked through with concrete cases. The gate and register counts were
+recomputed from the elaborated RTL, and the copies were taken through a Yosys
+0.69 elaboration with ``opt_merge``. Three faults could be shown.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - ``keep`` keeps two kept copies apart, but ``opt_merge`` still folds
+       an unkept register into a kept one with the same inputs. The stall
+       copies of ``ddb_image_buffer``, ``ddb_reference``, the four lanes
+       and ``ddb_records`` carry no ``keep``. Within ``ddb_reference`` alone
+       the unit copy ``stall`` merges into ``g_gram_part[4].part_stall``, so
+       one flip-flop enables the 13 staging gates in the corridor and the
+       three group-field gates of solve stage 0. In a flat run the seven
+       unit copies and one kept copy become one flip-flop that enables 59
+       gates from the corridor to the records, against at most 36 in
+       section 6.2 and about 50 in section 3.5.
+     - Open. Every stall copy gets ``keep``, so that the netlist holds all
+       20 copies.
+     - count of the flip-flops loaded from ``stall_next`` in the netlist of
+       ``make synth``, rtl check of the next ``make signoff``
+   * - C2
+     - medium
+     - Two gates still clock registers read in more than one region.
+       ``u_reference/u_gate_control`` clocks the ten marker bits, which run
+       from ``issue_request`` in the corridor to ``group_valid``. That bit
+       is read by 199 register inputs and three gates of solve stage 0.
+       ``u_solve/u_control_gate`` clocks ``stage_valid``, whose bits enable
+       gates of all four stage groups, and ``record_valid``, which enables
+       the four gates of the records. Section 6.2 states that the sinks of
+       every gate lie in one region.
+     - Open. Each solve stage group gets its own control gate on its own
+       stall copy, and ``record_valid`` moves to the gate of stages 9 to
+       16. ``group_valid`` becomes a kept copy on ``clk`` with a load
+       enable in solve stage 0, as ``hold_valid`` already is.
+     - clock-tree report of the next run (sink spread of each gate),
+       test=long_stall
+   * - C3
+     - low
+     - Section 5.3 keeps the Gram delay line in the corridor and counts
+       3 x 32 Gram wires across the pass-through column, 420 wires or 58%
+       of the M6 tracks. Section 6.2 now places the Gram parts with the
+       lanes, and ``group_gram11`` to ``group_gram22`` carry 3 x 128 bits
+       to the solve unit (section 2.3). Wherever the line sits, 384 Gram
+       bits and 42 group bits cross, about 760 wires against 718 M6
+       tracks.
+     - Open. Section 5.3 states where the Gram parts sit and counts the
+       crossing again, with the excess on M4.
+     - global-route congestion report of the next run
+
+The cases below were worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result
+   * - Gate and register counts
+     - The elaborated RTL has 174 gates over 12,742 register bits. Every
+       region of the table in section 6.2 matches in gates and bits.
+   * - Fan-out of each copy
+     - As written, the copies enable 1 to 36 gates (36 on the copy of solve
+       stages 3 to 8, 13 on the reference unit copy).
+   * - Copies that disagree
+     - Every copy loads ``stall_next`` with the same ``reset`` to 0. The
+       ``second_move``, ``output_move`` and ``hold_valid`` copies load the
+       marker bit that the original would hold, under the same stall, so
+       no copy can differ from another in functional mode.
+   * - Stall rising or falling as a group is released, moves or is offered
+     - The first gate of each part, the marker, the second and output moves
+       and the hold gates see the same stall value in every cycle, so a
+       group is held or moved as a whole.
+   * - Reset during a stall
+     - Every gated register with a reset has ``reset`` in its gate's
+       enable, so all valid bits and markers clear while stalled.
+   * - Group offered with the record FIFO full
+     - A 200,000-cycle simulation of ``ddb_records`` with a record offered
+       in three cycles of four and ``rec_ready`` high in one of three
+       reached four entries and never pushed into a full FIFO or lost a
+       record.
+   * - RTL before and after the change
+     - With random ``rec_ready`` (high in 30% of cycles) and four shifted
+       slices, 19,221 cycles and 11,984 records gave the same records and
+       handshakes from both versions.
+   * - Scan shift and capture
+     - ``scan_en`` drives the test enable of all 174 gates, and the copies
+       are ordinary scan flip-flops, so ATPG can load copies that differ.
+       A reset follows scan before functional use.
