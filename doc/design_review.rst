@@ -198,8 +198,8 @@ The findings are listed below.
        unit copies and one kept copy become one flip-flop that enables 59
        gates from the corridor to the records, against at most 36 in
        section 6.2 and about 50 in section 3.5.
-     - Open. Every stall copy gets ``keep``, so that the netlist holds all
-       20 copies.
+     - Every unit stall copy now carries ``keep`` as the part copies do,
+       so that the netlist holds all 20 copies.
      - count of the flip-flops loaded from ``stall_next`` in the netlist of
        ``make synth``, rtl check of the next ``make signoff``
    * - C2
@@ -212,12 +212,16 @@ The findings are listed below.
        gates of all four stage groups, and ``record_valid``, which enables
        the four gates of the records. Section 6.2 states that the sinks of
        every gate lie in one region.
-     - Open. Each solve stage group gets its own control gate on its own
-       stall copy, and ``record_valid`` moves to the gate of stages 9 to
-       16. ``group_valid`` becomes a kept copy on ``clk`` with a load
-       enable in solve stage 0, as ``hold_valid`` already is.
-     - clock-tree report of the next run (sink spread of each gate),
-       test=long_stall
+     - None for the clock tree. The placer keeps each gate's few sinks
+       together: on the clock-tree database of run 8 the 12 sinks of
+       ``u_reference/u_gate_control`` arrive within 1.0 ps of each other
+       and the 19 of ``u_solve/u_control_gate`` within 1.8 ps at SS. What
+       crosses regions is the data these registers drive, which the tree
+       does not see. Section 6.2 is to say so. Giving each stage group its
+       own control gate remains open as a timing fix, should these enables
+       miss setup.
+     - per-gate arrivals on the clock-tree database of run 8 (SS,
+       estimated parasitics), test=long_stall
    * - C3
      - low
      - Section 5.3 keeps the Gram delay line in the corridor and counts

@@ -657,7 +657,9 @@ registers. Every pipeline register sits behind a ``ddb_clock_gate``. The
 
 The ``clk`` domain has 174 clock gates in front of 12,742 register bits, as
 the RTL is elaborated. The sinks of every gate lie in one region, so that
-the tree can keep each gated branch local. A region's gates take their
+the tree can keep each gated branch local. The marker chain of the reference
+unit and the solve unit's stage valids are clocked locally but drive enables
+in several regions as data. A region's gates take their
 enables from that region's own registered copy of the stall. Where a gate's
 enable also holds another register, such as the Gram line's marker or the
 group valid, the region has its own copy of that register too. The copies

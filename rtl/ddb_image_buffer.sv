@@ -52,6 +52,7 @@ module ddb_image_buffer #(
 
   logic stall;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       stall <= 1'b0;

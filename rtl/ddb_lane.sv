@@ -41,6 +41,7 @@ module ddb_lane #(
 
   logic stall;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       stall <= 1'b0;

@@ -34,6 +34,7 @@ module ddb_records (
   logic [2:0]         entry_clock;
 
   // Own stall copy
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       stall <= 1'b0;

@@ -57,6 +57,7 @@ module ddb_reference #(
   logic release_group;
   logic control_clock;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       stall <= 1'b0;
