@@ -21,7 +21,11 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = LVT SLVT
 
 # Frontend and hierarchy
+# Register arrays stay plain flip-flops. As inferred memories their write
+# ports were merged and the words renumbered, so completed_rows[0] held the
+# rows of slices 0 and 1, and the rtl comparison paired the wrong bits.
 export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SLANG_ARGS        = --no-implicit-memories
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
