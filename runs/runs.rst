@@ -26,6 +26,7 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 4  2026-12-23   3b33bbc GDS, sign-off   -20.7     -85.3     -16.1  0        0   18,184 (62%)
 5  2026-12-23   c7c2727 GDS, sign-off   -26.4     -124.7    -13.9  0        0   18,184 (62%)
 6  2026-12-23   6139955 GDS, sign-off   +10.6     0         +2.1   0        0   19,206 (65%)
+7  2026-12-24   1f66ad1 placement       +1.4      0         n/a    n/a      n/a 16,955 (58%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -37,3 +38,4 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * Run 4: ``04_route_signoff.rst``
 * Run 5: ``05_clean_signoff.rst``
 * Run 6: ``06_clean_signoff_eco.rst``
+* Run 7: ``07_rtl_check.rst``

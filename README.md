@@ -26,7 +26,10 @@ Not signed off. Run 6 rebuilt everything from a clean checkout of commit
 GDS, views, the own checks and the whole `signoff run` in both modes (func
 and shift) at every corner. Setup and hold are met at every corner. The
 misses are slew on two nets and the rtl comparison. They are listed below
-and in `signoff/pending`. The RTL was frozen at commit 3b33bbc (specification, section 5.9). Two changes followed, each for a
+and in `signoff/pending`. The rtl comparison failed because synthesis
+renumbered register arrays that it had inferred as memories. Since run 7
+they are synthesized as plain flip-flops, and the check passes on the
+placed database. The RTL was frozen at commit 3b33bbc (specification, section 5.9). Two changes followed, each for a
 report of run 5, and the outline of the changed netlist is 215.460 x
 143.640 um (30,948.7 um2) at 52.93% utilization (section 5.10). Unless a run
 is named, the figures below come from run 6 (commit 6139955). SS is 0.63 V
@@ -94,12 +97,14 @@ and 100 C with 5% OCV.
   `record_data[22]` and 133 loads (0.907 ns at SS), and 50 on one AND2x2 in
   `u_image_buffer` with 64 loads (0.344 ns). Why the flow leaves the tie net
   joined is not yet analysed. The swap ECO cannot add buffers.
-- The `rtl` check: 109 of 13,627 registers' and 66 of 600 SRAM inputs' next
-  states differ from the RTL (run 6, from 180 registers in run 5), with 57
-  RTL and 37 netlist registers without a partner: merged equal bits, the
-  `completed_rows` bits, the lockup latches and the unused bridge
-  write-data bits among them. Not proved to be the whole cause. gatesim and
-  equiv pass.
+- The `rtl` check passes on the floorplan, scan and placed databases of run
+  7 but has not yet run on a routed one. Run 6's 109 registers and 66 SRAM
+  inputs came from register arrays that synthesis had inferred as memories
+  and renumbered (run 7 record).
+- Keeping register arrays as flip-flops takes 155 cells and 6.1 um2 off the
+  synthesized netlist, and the floorplan stage, which sizes the die from
+  that area, then gives 215.055 x 143.370 um, one row less than the frozen
+  outline of section 5.10 (run 7).
 - The global-route hold margin of 20 ps put 7,518 delay cells in (65%
   utilization against 62% in run 5), mostly on scan hops. A smaller margin
   has not been tried.
