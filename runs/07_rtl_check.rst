@@ -136,8 +136,13 @@ The placement of 1f66ad1 ended with +1.4 ps of setup slack at SS (TNS 0)
 and 16,955 um2 of design area (58%). Stitching made eight chains of 1,697 to
 1,698 flops with two lockup latches.
 
-4 Not checked
-=============
+4 Other checks
+==============
+
+On the placed database of 1f66ad1 and its synthesized netlist,
+``signoff run --only gatesim,equiv -j 3`` passed both checks: equiv with 6 of
+6 items, and gatesim with 24 of 24 items (every bench run on both netlists
+from its random and all-ones starts).
 
 The check has not yet run on a routed database with this synthesis. No RTL
 changed, so the bench was not run again.
