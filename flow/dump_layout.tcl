@@ -201,13 +201,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 puts $out "\"chains\": \[[join $chains ,\n]\],"
 
-# Scan flops and the source of their scan enables
+# Scan flops and the source of their scan enables. The root is traced once
+# for each enable net: before repair one net feeds every scan flop, and
+# tracing it from each flop took 9 minutes.
 set scan_flops 0
 set enable_off 0
+set enable_roots [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
   incr scan_flops
-  if {[clock_root [$inst findITerm SE]] ne "scan_en"} {
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  set key [expr {$net eq "NULL" ? "NULL" : [$net getId]}]
+  if {![dict exists $enable_roots $key]} {
+    dict set enable_roots $key [clock_root $enable]
+  }
+  if {[dict get $enable_roots $key] ne "scan_en"} {
     incr enable_off
   }
 }

@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py  Floorplan, density and scan targets of the layout
 # ============================================================================
-"""Usage: check_floorplan.py PLACED.layout.json FLOORPLAN.layout.json [GLOBAL.layout.json]
+"""Usage: check_floorplan.py [--global] PLACED.layout.json FLOORPLAN.layout.json [GLOBAL.layout.json]
 
 Both files come from flow/dump_layout.tcl. The density limit holds in each
 region of the floorplan: the corridor between the SRAM rows, the pass-through
@@ -11,8 +11,11 @@ registers. A region's density is the standard-cell area inside it over the
 row area inside it. Regions start at the limit: with a third file, the
 global placement before timing repair, the limit is judged there and the
 placed design's densities are printed as notes. The worst bin of a 10 um
-grid is printed as well, for reading hot spots, and is not judged. Exits 1 on any miss and 2 when an input
-cannot be read.
+grid is printed as well, for reading hot spots, and is not judged. With
+--global the placed file is itself a global placement, whose cells may still
+overlap a macro halo or a pin channel until legalization moves them, so those
+cells are printed as notes. Exits 1 on any miss and 2 when an input cannot be
+read.
 """
 
 import json
@@ -156,7 +159,7 @@ def channel_boxes(slices):
     return boxes
 
 
-def check_keepouts(layout, slices, check, placed):
+def check_keepouts(layout, slices, check, placed, legal=True):
     soft = [blockage["box"] for blockage in layout["blockages"] if blockage["soft"]]
     for channel in channel_boxes(slices):
         covered = sum(overlap(channel, box) for box in soft)
@@ -169,12 +172,18 @@ def check_keepouts(layout, slices, check, placed):
         box, halo = macro["box"], macro["halo"] or [0, 0, 0, 0]
         keepout = [box[0] - halo[0] + 1e-3, box[1] - halo[1] + 1e-3, box[2] + halo[2] - 1e-3, box[3] + halo[3] - 1e-3]
         intruders += sum(1 for cell in layout["cells"] if overlap(cell[1], keepout) > 0 and not cell[0].startswith("TAPCELL"))
-    check.expect(intruders == 0, "halo", f"{intruders} cells inside a macro or its halo")
     strangers = []
     for channel in channel_boxes(slices):
         strangers += [cell[0] for cell in layout["cells"] if overlap(cell[1], channel) > 0 and not CHANNEL_CELLS.match(cell[0])]
-    check.expect(not strangers, "channel cells",
-                 f"{len(strangers)} cells in the pin channels other than capture registers and buffers {sorted(set(strangers))[:5]}")
+    halo_text = f"{intruders} cells inside a macro or its halo"
+    channel_text = (f"{len(strangers)} cells in the pin channels other than capture registers and buffers "
+                    f"{sorted(set(strangers))[:5]}")
+    if not legal:
+        print(f"note  halo: {halo_text}, before legalization, not judged")
+        print(f"note  channel cells: {channel_text}, before legalization, not judged")
+        return
+    check.expect(intruders == 0, "halo", halo_text)
+    check.expect(not strangers, "channel cells", channel_text)
 
 
 def check_pins(layout, slices, check):
@@ -335,6 +344,8 @@ def check_layers(layout, check):
 
 
 def main(arguments):
+    global_placement = "--global" in arguments
+    arguments = [argument for argument in arguments if argument != "--global"]
     if len(arguments) not in (3, 4):
         print(__doc__)
         return 2
@@ -355,7 +366,7 @@ def main(arguments):
         check_outline(floorplan, check)
         slices = check_macros(placed, check)
         check_keepouts(floorplan, macro_slices(floorplan, Checker()), check, placed=False)
-        check_keepouts(placed, slices, check, placed=True)
+        check_keepouts(placed, slices, check, placed=True, legal=not global_placement)
         check_pins(placed, slices, check)
         check_density(placed, check, start)
         check_chains(placed, check)

@@ -124,12 +124,12 @@ def good_layout():
     }
 
 
-def run_check(tmp_path, placed, floorplan=None):
+def run_check(tmp_path, placed, floorplan=None, options=()):
     placed_file = tmp_path / "placed.json"
     floorplan_file = tmp_path / "floorplan.json"
     placed_file.write_text(json.dumps(placed))
     floorplan_file.write_text(json.dumps(floorplan if floorplan is not None else placed))
-    result = subprocess.run([sys.executable, str(SCRIPT), str(placed_file), str(floorplan_file)],
+    result = subprocess.run([sys.executable, str(SCRIPT), *options, str(placed_file), str(floorplan_file)],
                             capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout
 
@@ -193,6 +193,27 @@ def test_doctored_layout_fails(tmp_path, doctor, label):
     code, output = run_check(tmp_path, layout, good_layout())
     assert code == 1, output
     assert f"MISS  {label}" in output
+
+
+def cell_in_halo(layout):
+    box = layout["macros"][3]["box"]
+    layout["cells"].append(["XOR2x2_ASAP7_75t_L", [box[2] + 0.5, box[3] - 2.0, box[2] + 1.1, box[3] - 1.73], True])
+
+
+def test_cell_in_halo_fails_when_legalized(tmp_path):
+    layout = good_layout()
+    cell_in_halo(layout)
+    code, output = run_check(tmp_path, layout, good_layout())
+    assert code == 1, output
+    assert "MISS  halo: 1 cells inside a macro or its halo" in output
+
+
+def test_cell_in_halo_noted_at_global_placement(tmp_path):
+    layout = good_layout()
+    cell_in_halo(layout)
+    code, output = run_check(tmp_path, layout, good_layout(), options=["--global"])
+    assert code == 0, output
+    assert "note  halo: 1 cells inside a macro or its halo, before legalization, not judged" in output
 
 
 def test_unreadable_input_fails(tmp_path):
