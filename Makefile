@@ -117,6 +117,12 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(call RUN_STAGE,flow/place.tcl,5_place)
 
+# The same stage stopped once the chains are stitched into the global
+# placement, before repair and legalization; every full run writes it too.
+$(BUILD)/5_2_stitched.odb: $(STAMPS)/place.hash
+	mkdir -p $(LOGS) $(REPORTS) && PLACE_STOP=stitched \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/place.tcl 2>&1 | tee $(LOGS)/5_2_stitched.log
+
 $(REPORTS)/5_place.density.png: $(STAMPS)/image.hash
 	$(call RUN_STAGE,flow/image.tcl,5_place_image)
 
@@ -329,10 +335,15 @@ signoff: $(BUILD)/6_final.gds views final-image
 
 SIGNOFF_CONFIG := signoff/ddb_channel.toml
 CI_OUT         := build/ci
+CI_DATABASE    := $(BUILD)/5_2_stitched.odb
 
-.PHONY: ci ci-model ci-function ci-early
+# CI runs on three threads. The flow to global placement is the longer
+# branch, so it gets two of them and the function checks one.
+CI_SIGNOFF_JOBS ?= 1
+CI_FLOW_CORES   ?= 2
 
-# Function checks and the flow run side by side.
+.PHONY: ci ci-model ci-function ci-floorplan ci-early
+
 ci: ci-model
 	mkdir -p $(CI_OUT)
 	$(MAKE) -j2 ci-function ci-early
@@ -344,12 +355,24 @@ ci-model:
 
 ci-function:
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
 
-ci-early: check-floorplan
+# Floorplan and scan targets on the stitched global placement, where the
+# density limit is judged; halos and pin channels are judged after
+# legalization by check-floorplan.
+ci-floorplan:
+	$(MAKE) --no-print-directory NUM_CORES=$(CI_FLOW_CORES) $(CI_DATABASE)
+	DUMP_STAGE=2_floorplan NUM_CORES=$(CI_FLOW_CORES) $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
+	  > $(LOGS)/2_floorplan_dump.log 2>&1
+	DUMP_STAGE=5_2_stitched NUM_CORES=$(CI_FLOW_CORES) $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
+	  > $(LOGS)/5_2_stitched_dump.log 2>&1
+	$(PYTHON) scripts/check_floorplan.py --global $(REPORTS)/5_2_stitched.layout.json \
+	  $(REPORTS)/2_floorplan.layout.json | tee $(REPORTS)/check_floorplan_ci.rpt
+
+ci-early: ci-floorplan
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb -j 4 \
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) -j $(CI_FLOW_CORES) \
 	  --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/early.log

@@ -161,6 +161,12 @@ foreach row $chain_report {
 puts $channel "lockup_latches $lockup_count"
 puts $channel "synchronizer_pairs $sync_pairs"
 close $channel
+write_db $build_dir/5_2_stitched.odb
+
+# CI judges the floorplan, scan and constraints here, ahead of repair
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "stitched"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair at the slow corner
