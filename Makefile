@@ -117,8 +117,8 @@ $(BUILD)/4_scan.odb: $(STAMPS)/scan.hash
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	$(call RUN_STAGE,flow/place.tcl,5_place)
 
-# The same stage stopped once the chains are stitched into the global
-# placement, before repair and legalization; every full run writes it too.
+# The same stage, stopped once the chains are stitched into the global
+# placement. Every full run writes this database too.
 $(BUILD)/5_2_stitched.odb: $(STAMPS)/place.hash
 	mkdir -p $(LOGS) $(REPORTS) && PLACE_STOP=stitched \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/place.tcl 2>&1 | tee $(LOGS)/5_2_stitched.log
@@ -360,8 +360,8 @@ ci-function:
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
 
 # Floorplan and scan targets on the stitched global placement, where the
-# density limit is judged; halos and pin channels are judged after
-# legalization by check-floorplan.
+# density limit is judged. Cells in halos and pin channels are judged after
+# legalization, by check-floorplan.
 ci-floorplan:
 	$(MAKE) --no-print-directory NUM_CORES=$(CI_FLOW_CORES) $(CI_DATABASE)
 	DUMP_STAGE=2_floorplan NUM_CORES=$(CI_FLOW_CORES) $(OPENROAD) -no_init -exit flow/dump_layout.tcl \

@@ -42,7 +42,3 @@ class Netlist:
         Path(path).write_text(self.text())
         return path
 
-
-def escaped(name):
-    """Net name as a Verilog escaped identifier."""
-    return f"\\{name} "

@@ -6,8 +6,6 @@ import os
 import subprocess
 from pathlib import Path
 
-import pytest
-
 from netlists import LVT, Netlist
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -80,8 +78,6 @@ def run_report(tmp_path, netlist):
     result = subprocess.run(["openroad", "-no_init", "-exit", str(SCRIPT)], env=environment,
                             capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout + result.stderr
-
-
 
 
 def test_all_loops_reported(tmp_path):

@@ -85,7 +85,10 @@ and 100 C with 5% OCV.
   its stale pending row, which is now removed.
 - Own checks on the final netlist of run 6: scan shift through all eight
   chains, four-state reset run (0 unknown control samples), SLVT share,
-  accumulator-loop report.
+  accumulator-loop report. Each of them, and the floorplan check, is seen to
+  fail in CI on a small bad input in `tests/`: a broken chain, an unreset
+  control register, an SLVT share over 25%, and a missing and an open
+  accumulator loop.
 
 ## Open
 
@@ -116,10 +119,26 @@ and 100 C with 5% OCV.
   at global placement, where the limit is judged; run 2).
 - The rerouting ECO (`ECO_MODE=reroute`) runs at the pace of a full detailed
   route in OpenROAD (run 5).
-- Two mutants survive that no port can show: a lane clock-gate enable during
-  reset (hidden by the minimum reset length) and the bridge's write-data
-  age wrapping while a launch waits, which reloads the write data while an
-  AHB-Lite master must hold it stable.
+- Two mutants survive that no port can show. Mutant 18 drops the reset term
+  of a lane's control clock-gate enable (`~stall | reset`). The lane's
+  control registers then miss the first edge of a control reset only when
+  its stall copy is high, and are cleared at the next edge, because the
+  stall copy is itself reset. A control reset lasts at least 16 clk cycles,
+  and the datapath registers loaded in that one cycle are overwritten before
+  any output uses them. Mutant 106 lets the bridge's write-data age wrap
+  from 3 to 0 while a launch waits, which takes HWDATA again and adds four
+  wait states. A launch waits at age 3 only while the previous acknowledge
+  is still high, which does not happen at the specified clocks, and a master
+  holds HWDATA through wait states anyway. A probe in a copy of the RTL saw
+  neither condition in the twelve bench runs. A bench assertion on the
+  internal signals was tried and cannot stand: the design check refuses a
+  bench that reaches inside the design (`bench/inside`), and the mutants
+  check simulates a flattened netlist without the lane and bridge
+  hierarchy.
+- CI takes 32.5 minutes against the aim of 20 (one `make ci` on three
+  threads, CI time record in `runs/`). Its floor is the flow to global placement: synthesis, and the
+  two virtual timing repairs of the timing-driven global placement (950 s
+  of its 1,268 s at three threads).
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 5:
   VDD 3.78% at the east edge and VSS 5.81% at the south edge). The
@@ -139,7 +158,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
+| `make ci` | model and own-check tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, the floorplan check on that placement and `signoff run --early` on it |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
 | `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=reroute` repairs with new cells and reroutes; `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | scan shift, four-state reset run, SLVT share and accumulator-loop report on the final netlist |
