@@ -39,3 +39,5 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * Run 5: ``05_clean_signoff.rst``
 * Run 6: ``06_clean_signoff_eco.rst``
 * Run 9: ``09_rtl_check.rst``
+* CI time by part, before and after stopping at global placement:
+  ``10_ci_time.rst``
