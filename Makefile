@@ -139,7 +139,7 @@ clean-flow:
 # ============================================================================
 
 .PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack \
-  scan-shift reset-xcheck slvt-share
+  scan-shift reset-xcheck slvt-share check-views
 
 cts:   $(BUILD)/6_1_cts.odb
 grt:   $(BUILD)/6_2_grt.odb
@@ -239,18 +239,18 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 # Hand-off views
 # ============================================================================
 
-VIEWS        := build/views
+VIEWS        ?= build/views
 VIEW_SDC_DIR := $(VIEWS)/sdc_in
 VIEW_FILES   := $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v \
                 $(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_fast.lib \
-                $(VIEWS)/ddb_channel.spef $(VIEWS)/ddb_channel.func.sdc \
-                $(VIEWS)/ddb_channel.shift.sdc
+                $(VIEWS)/ddb_channel_slow.spef $(VIEWS)/ddb_channel_fast.spef \
+                $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_channel.shift.sdc
 
 views: $(VIEW_FILES) $(VIEWS)/ddb_channel.gds
 
 RUN_VIEW = mkdir -p $(VIEWS) $(LOGS) && \
   VIEW=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
-  $(OPENROAD) -threads 4 -no_init -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
 
 # write_timing_model counts the SDC's port driver into every arc, so the
 # views are written from copies of the SDCs without it.
@@ -264,18 +264,15 @@ $(VIEW_SDC_DIR)/stamp: $(SDC_ALL)
 $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v &: $(BUILD)/6_final.odb
 	$(call RUN_VIEW,abstract)
 
-$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel.func.sdc &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+# Each timing view extracts its own corner's SPEF and is timed on it
+$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_slow.spef $(VIEWS)/ddb_channel.func.sdc &: \
+  $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,slow)
 
-# The views are timed on the final stage's extraction
-$(VIEWS)/ddb_channel.spef: $(BUILD)/6_final.odb
-	mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.spef $@
-
-$(VIEWS)/ddb_channel_fast.lib: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+$(VIEWS)/ddb_channel_fast.lib $(VIEWS)/ddb_channel_fast.spef &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,fast)
 
-$(VIEWS)/ddb_channel.shift.sdc: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+$(VIEWS)/ddb_channel.shift.sdc: $(BUILD)/6_final.odb $(VIEWS)/ddb_channel_slow.spef $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,shift)
 
 $(VIEWS)/ddb_channel.gds: $(BUILD)/6_final.gds
@@ -288,9 +285,10 @@ $(VIEWS)/ddb_channel.gds: $(BUILD)/6_final.gds
 
 OWN_CHECKS := $(BUILD)/own_checks
 
+# The table of accumulator_loops.rst goes into the run record
 accumulator-slack: $(BUILD)/6_final.odb
 	mkdir -p $(LOGS)
-	ACCUMULATOR_DB=$(BUILD)/6_final.odb $(OPENROAD) -threads 4 -no_init -exit \
+	ACCUMULATOR_DB=$(BUILD)/6_final.odb $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
 	  scripts/accumulator_slack.tcl 2>&1 | tee $(LOGS)/accumulator_slack.log
 
 scan-shift: $(BUILD)/6_final.v
@@ -304,10 +302,17 @@ reset-xcheck: $(BUILD)/6_final.v
 slvt-share: $(BUILD)/6_final.v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/6_final.v | tee $(REPORTS)/slvt_share.rpt
 
+# Outline, pin edges and Liberty timing of the views against the flat block
+check-views: $(VIEW_FILES)
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --database $(BUILD)/6_final.odb \
+	  --sdc-dir $(VIEW_SDC_DIR) --out $(OWN_CHECKS)/check_views --threads $(NUM_CORES) \
+	  | tee $(REPORTS)/check_views.rpt
+
 # Every own check runs even when an earlier one fails; the target then fails
 own-checks:
 	status=0; \
-	for check in accumulator-slack scan-shift reset-xcheck slvt-share; do \
+	for check in accumulator-slack scan-shift reset-xcheck slvt-share check-views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

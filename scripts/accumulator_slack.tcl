@@ -17,6 +17,10 @@ if {[info exists ::env(ACCUMULATOR_LANES)]} {
 }
 set loops {sum1 sum2}
 
+# A failed run leaves no table behind
+set rst_file $report_dir/accumulator_loops.rst
+file delete -force $rst_file
+
 # ----------------------------------------------------------------------------
 # Slow corner with extracted or estimated parasitics
 # ----------------------------------------------------------------------------
@@ -173,7 +177,6 @@ foreach row $rows {
     [format %.1f $share]]
 }
 
-set rst_file $report_dir/accumulator_loops.rst
 set channel [open $rst_file w]
 puts $channel "The accumulator loops of every lane were timed on ``[file tail $database]`` at SS"
 puts $channel "(0.63 V, 100 C) under the functional SDC, with its 5% derates and 27 ps of"
