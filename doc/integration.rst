@@ -11,8 +11,8 @@ GLANDON-DDB Channel Integration Notes
 
 ``ddb_channel`` is a flat hard block on ASAP7, placed eight times on the
 image-processing ASIC, once for each 256-pixel strip of the scan swath. It
-holds eight ``fakeram_256x64`` SRAMs. Its outline, stated at RTL freeze, is
-215.055 x 143.370 um (specification, section 5.9). Ports, registers and
+holds eight ``fakeram_256x64`` SRAMs. Its frozen outline is 215.460 x 143.640
+um (specification, section 5.10). Ports, registers and
 behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification. Figures marked
 "not yet measured" are filled in from the named run once it has been made.
@@ -31,7 +31,8 @@ LEF abstract          ``ddb_channel.lef``             outline, pins, obstruction
 Liberty, slow         ``ddb_channel_slow.lib``        SS, 0.63 V, 100 C, func mode
 Liberty, fast         ``ddb_channel_fast.lib``        FF, 0.77 V, 0 C, func mode
 Netlist               ``ddb_channel.v``               final netlist with scan
-Parasitics            ``ddb_channel.spef``            extracted from the routed block
+Parasitics, slow      ``ddb_channel_slow.spef``       extracted for the slow view
+Parasitics, fast      ``ddb_channel_fast.spef``       extracted for the fast view
 Constraints, func     ``ddb_channel.func.sdc``        functional mode
 Constraints, shift    ``ddb_channel.shift.sdc``       scan shift mode
 ===================== =============================== =====================================
@@ -40,25 +41,59 @@ Each Liberty view is written by a timer run with only its own corner loaded,
 so the fast view carries the fast clock-to-output and shows hold at the chip
 level correctly. The views are written from the mode's SDC without the input
 driving cell, because the timing model would otherwise count the driver into
-every arc. Timing inside the block that involves the SRAMs rests on their
+every arc. Each of these runs also extracts the routed block and writes the
+SPEF of its corner, on which its Liberty view is timed. The kit has one
+extraction model, so the two SPEF files carry the same resistance and
+capacitance. Timing inside the block that involves the SRAMs rests on their
 typical-only view with a 10% derate and is an estimate.
+
+``make check-views`` holds the views to the routed block. The LEF's SIZE must
+be the frozen outline and every signal pin must lie on the edge given in
+section 3. Each Liberty view is then timed as a black box at its own corner,
+with propagated clocks and the SDC's clocks, uncertainties, derates, port
+driver and load, and with the outside delays of section 3 counted from the
+block's mean clock arrival as measured on the routed block. A port group with
+negative slack through the view misses its budget. The checked arcs are listed
+below. Each is compared with the flat routed block at the same corner under
+the same SDC, and a difference beyond 8 ps fails the check. The limit is the
+SDC's hold uncertainty, the smallest margin that the block is timed with, so
+a larger error could hide a hold miss at the chip level.
+
+============== ===================================== ==========
+Ports          Arc                                   Clock
+============== ===================================== ==========
+``img_data``   setup and hold                        ``clk``
+``ref_data``   setup and hold                        ``clk``
+``hwdata``     setup and hold                        ``hclk``
+``rec_data``   clock to output, latest and earliest  ``clk``
+``hrdata``     clock to output, latest and earliest  ``hclk``
+============== ===================================== ==========
+
+A view holds one clock-to-output arc for each output, that of its slowest
+path, and its setup and hold times at the inputs carry no OCV derate. Through
+the view, hold at the outputs is therefore optimistic by the spread of the
+block's clock-to-output delays, and the input checks miss the derate of the
+internal clock and data paths.
 
 3 Pins
 ======
 
 The pin edges and layers are listed below. The west pins lie within the span
 of the corridor between the SRAM rows (y = 42 to 88 um from the lower-left
-corner of the core), and the south and north pins within the pass-through
+corner of the core), and the pass-through pins within the pass-through
 column (about x = 97 to 115 um). ``thru_out[i]`` lies at the same x as
-``thru_in[i]``, so that copies stacked north to south line up. ``clk`` and ``rst_n`` lie in
-the middle of the west span.
+``thru_in[i]``, so that copies stacked north to south line up. ``rst_n`` lies
+in the middle of the west span. ``clk`` lies on the south edge at about x =
+135 um, east of the pass-through column and below the centroid of its
+registers.
 
 =========================== ============================================= ====== ======
 Interface                   Ports                                         Edge   Layers
 =========================== ============================================= ====== ======
 Camera                      ``img_valid``, ``img_ready``, ``img_data``    west   M4, M6
 Reference                   ``ref_valid``, ``ref_ready``, ``ref_data``    west   M4, M6
-Compute clock and reset     ``clk``, ``rst_n``                            west   M4, M6
+Compute clock               ``clk``                                       south  M5, M7
+Compute reset               ``rst_n``                                     west   M4, M6
 Records                     ``rec_valid``, ``rec_ready``, ``rec_data``    east   M4, M6
 AHB-Lite                    ``hsel`` to ``hrdata``                        east   M4, M6
 Fabric clock and reset      ``hclk``, ``hresetn``                         east   M4, M6
@@ -100,7 +135,7 @@ their figures are listed below.
 ======= ====== =========== =========== ========================= =====================
 Clock   Pin    func        shift       Insertion delay           Skew
 ======= ====== =========== =========== ========================= =====================
-clk     west   0.889 ns    5.0 ns      405.7 ps SS, 231.9 ps FF  89.6 ps SS, 50.1 FF
+clk     south  0.889 ns    5.0 ns      405.7 ps SS, 231.9 ps FF  89.6 ps SS, 50.1 FF
 hclk    east   2.5 ns      5.0 ns      85.0 ps SS, 49.0 ps FF    9.9 ps SS, 7.0 FF
 ======= ====== =========== =========== ========================= =====================
 

@@ -738,5 +738,6 @@ test=ahb           every register, clamping, every ERROR case, IDLE and BUSY, wa
 The project's own scripts cover a scan shift simulation through every chain, a
 short four-state Icarus run in which no control output is unknown after reset,
 the floorplan and scan targets (``scripts/check_floorplan.py``), the SLVT
-share and the slack report of the accumulator loops. Everything else is judged
+share, the slack report of the accumulator loops and the check of the
+hand-off views against the routed block. Everything else is judged
 by the sign-off command with ``signoff/ddb_channel.toml``.

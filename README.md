@@ -142,7 +142,9 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `make ci` | model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
 | `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=reroute` repairs with new cells and reroutes; `ECO_SKIP=1` passes the routed database through) |
-| `make own-checks` | scan shift, four-state reset run, SLVT share and accumulator-loop report on the final netlist |
+| `make own-checks` | scan shift, four-state reset run, SLVT share, accumulator-loop report and view check on the final database |
+| `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
+| `make check-views` | LEF outline and pin edges, and both Liberty views timed as black boxes against the port budgets and the flat block |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
 Build products go to `build/`, which is not committed.
