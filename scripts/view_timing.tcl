@@ -42,13 +42,18 @@ foreach {name direction clock outside ports} $groups {
 }
 
 if {$side eq "flat"} {
-  # The SDC the views were written from, which has no port driver
+  # The SDC the views were written from, with the port driver put back on
+  # the data inputs
   source $root/flow/corners.tcl
   read_corner_libraries [list $corner]
   read_db $::env(VIEW_DATABASE)
-  read_tree_constraints
+
+  # The SDC picks its reference register by the clock arrivals it sees, so
+  # the SPEF is read first. It is read again after the SDC's port loads.
   read_spef -corner $corner $::env(VIEW_SPEF)
+  read_tree_constraints
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports $data_inputs]
+  read_spef -corner $corner $::env(VIEW_SPEF)
   foreach clock {clk hclk} {
     puts [format "VIEW_LATENCY %s %.2f" $clock [mean_clock_arrival $clock]]
   }
