@@ -178,13 +178,22 @@ foreach row $rows {
 }
 
 set channel [open $rst_file w]
-puts $channel "The accumulator loops of every lane were timed on ``[file tail $database]`` at SS"
-puts $channel "(0.63 V, 100 C) under the functional SDC, with its 5% derates and 27 ps of"
-puts $channel "setup uncertainty, on $parasitics parasitics. Each loop runs from the 32"
-puts $channel "registers of one sum back to themselves through the adder, the saturation"
-puts $channel "clamp and the load multiplexer. The worst path of each loop is listed below."
-puts $channel "Depth counts the cells between the two registers, and the SLVT share is"
-puts $channel "taken over those cells."
+set intro "The accumulator loops of every lane were timed on ``[file tail $database]`` at SS\
+  (0.63 V, 100 C) under the functional SDC, with its 5% derates and 27 ps of setup uncertainty,\
+  on $parasitics parasitics. Each loop runs from the 32 registers of one sum back to themselves\
+  through the adder, the saturation clamp and the load multiplexer. The worst path of each loop\
+  is listed below. Depth counts the cells between the two registers, and the SLVT share is taken\
+  over those cells."
+set line ""
+foreach word $intro {
+  if {[string length "$line $word"] > 78} {
+    puts $channel $line
+    set line $word
+  } else {
+    set line [string trimleft "$line $word"]
+  }
+}
+puts $channel $line
 puts $channel ""
 puts $channel [rst_table {Lane Loop "Slack (ps)" "Start register" "End register" Depth "SLVT (%)"} $table_rows]
 puts $channel ""
