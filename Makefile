@@ -151,7 +151,7 @@ gds:   $(BUILD)/6_final.gds
 CORNER_TCL := flow/corners.tcl flow/common.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
 	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -294,7 +294,7 @@ accumulator-slack: $(BUILD)/6_final.odb
 	  scripts/accumulator_slack.tcl 2>&1 | tee $(LOGS)/accumulator_slack.log
 
 scan-shift: $(BUILD)/6_final.v
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/5_place.scan.rpt \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/6_1_cts.scan.rpt \
 	  $(OWN_CHECKS)/scan_shift | tee $(REPORTS)/scan_shift.rpt
 
 reset-xcheck: $(BUILD)/6_final.v

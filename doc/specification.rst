@@ -362,7 +362,10 @@ shift  scan_en = 1, test_mode = 1       both at 200 MHz
 test enable of every clock gate. There are eight scan chains, from
 ``scan_in[i]`` to ``scan_out[i]``. A chain that holds flip-flops of both
 clocks has a ``DLLx1`` lockup latch at the join, and no chain ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. The chains are first stitched by placed location.
+Once the clock tree is built they are reordered so that consecutive
+flip-flops share a clock leaf net, or at least a clock gate, because a scan
+hop has no logic to absorb the skew between two leaves.
 
 The bridge is the only crossing between the clocks. Its request and
 acknowledge pass through two-flop synchronizers, and the address, write data
