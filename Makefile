@@ -158,7 +158,7 @@ CORNER_TCL := flow/corners.tcl flow/common.tcl
 ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_reroute.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
 	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -308,7 +308,7 @@ accumulator-slack: $(BUILD)/6_final.odb
 	  scripts/accumulator_slack.tcl 2>&1 | tee $(LOGS)/accumulator_slack.log
 
 scan-shift: $(BUILD)/6_final.v
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/5_place.scan.rpt \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.v $(REPORTS)/6_1_cts.scan.rpt \
 	  $(OWN_CHECKS)/scan_shift | tee $(REPORTS)/scan_shift.rpt
 
 reset-xcheck: $(BUILD)/6_final.v
