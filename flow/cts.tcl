@@ -161,6 +161,16 @@ foreach inst [$block getInsts] {
   puts [format "CTS sram %s parent %s of leaf %s distance_um %.1f" $name [$parent getName] \
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# Neighbours in a chain on different branches made most of the 13,900 hold
+# delay cells of run 6. On run 7's tree the chains re-stitched leaf by leaf
+# left 251 scan hops under 0 ps at FF, against 3,404 in placement order.
+source [file join [file dirname [info script]] restitch.tcl]
+
 global_connect
 
 estimate_parasitics -placement
