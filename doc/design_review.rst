@@ -231,9 +231,9 @@ The findings are listed below.
        to the solve unit (section 2.3). Wherever the line sits, 384 Gram
        bits and 42 group bits cross, about 760 wires against 718 M6
        tracks.
-     - Open. Section 5.3 states where the Gram parts sit and counts the
-       crossing again, with the excess on M4.
-     - global-route congestion report of the next run
+     - Section 5.3 counts the crossing again (about 770 wires) and puts
+       the excess on M4.
+     - global-route congestion report of run 8 (no overflow)
 
 The cases below were worked and showed no fault.
 

@@ -451,13 +451,16 @@ registers and the hold buffers.
 The corridor between the SRAM rows is 130 - 2 x 42.0 = 46 um high and as wide
 as the band. It holds the camera input registers, the write queues, the slice
 read multiplexer and the neighbourhood selection of every lane, the reference
-input registers, the reference staging and the Gram delay line. With the front
-of the lanes placed here, only one slice of reference fields per lane crosses
-to the lanes. About 420 wires cross the pass-through column eastward on M6,
-which are the four neighbourhoods (4 x 32), one slice of reference fields per
-lane (4 x 48), the Gram terms of one pixel (3 x 32) and a few control signals.
-Over the corridor's 46 um, M6 has 718 tracks, so the crossing takes 58% of
-them, and M4 can carry any excess.
+input registers and the reference staging. With the front of the lanes
+placed here, only one slice of reference fields per lane crosses to the
+lanes. The parts of the Gram delay line follow their readers (section 6.2),
+but the Gram and group fields cross the pass-through column wherever they
+sit. About 770 wires cross it eastward: the four neighbourhoods (4 x 32), one
+slice of reference fields per lane (4 x 48), the Gram terms of four pixels
+(3 x 128), the group fields (42) and a few control signals. Over the
+corridor's 46 um, M6 has 718 tracks and M4 about as many, so the crossing
+needs both layers. The global route of run 8 found no overflow, with M4 at
+29% and M6 at 7% of their capacity over the whole die.
 
 5.4 Pass-through column
 -----------------------
