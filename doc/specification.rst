@@ -706,6 +706,19 @@ of run 5), and the tree padded the other branches towards them. The routed
 tree of run 6 reached 415.0 ps mean insertion and 120.0 ps skew at SS,
 against the 300 ps and 30 ps aimed at.
 
+The tree builder takes the clock gates as macro sinks. It gives them a tree
+of their own, hangs the ungated registers' tree and one tree for each gate
+below it, and then balances these with chains of delay buffers sized from
+its own estimates. Measured with the flow's wire model, those chains
+overshoot. The gates' registers each lie within a few ps of one another,
+but the branches differ by the number of delay buffers above them. After
+the tree, the branches are therefore balanced again from the arrivals at
+every register. A delay buffer is removed where that brings the latest
+branch below it nearer a common target, and each branch still early is
+padded with BUFx2 buffers at its gate's clock pin or its leaf buffer's
+input. The target is the one that gives the least spread with the mean at
+or below 345 ps at SS, 5 ps inside the limit.
+
 6.3 Power grid
 --------------
 

@@ -1,0 +1,455 @@
+# ============================================================================
+# clock_balance.tcl  Trim and pad the clk tree's branches after CTS
+# ============================================================================
+
+# The tree builder balances the clock gates against the ungated registers
+# with chains of delay buffers sized from its own estimates. With the flow's
+# wire model those chains overshoot (run 8: 0 to 4 above the gates, 5 above
+# every ungated leaf, 87.6 ps of skew at SS), so the branches are balanced
+# again here from the arrivals at their registers.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set balance_clock      clk
+set balance_scene      slow
+set balance_pad_cell   BUFx2_ASAP7_75t_L
+set balance_passes     3
+
+# The specification's mean limit is 350 ps at SS. Removals shift the
+# branches beside them and pads come in whole buffers, which put the mean
+# 4.7 ps over the plan on run 8's tree, so the plan keeps 5 ps.
+set balance_mean_limit 345.0
+
+set block [ord::get_db_block]
+set balance_start [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Rising-edge arrival of a clock at a pin by scene, in ps, midway between the
+# early and the late path as the port budgets count it
+proc clock_arrivals {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name] && $name eq $clock} {
+        dict lappend found $scene [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  set arrivals {}
+  foreach scene [sta::scenes] {
+    if {![dict exists $found $scene]} {
+      error "clock_balance: no propagated $clock arrival at [get_full_name $pin] in scene $scene"
+    }
+    set values [dict get $found $scene]
+    dict set arrivals $scene [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  }
+  return $arrivals
+}
+
+proc arrival_at {pin clock scene} {
+  return [dict get [clock_arrivals $pin $clock] $scene]
+}
+
+# Register clock pins of a clock, without the SRAMs and the clock gates,
+# which are no sinks of the tree. The edits below leave the registers as
+# they are, so the list is found once.
+set clock_sink_lists {}
+proc clock_sinks {clock} {
+  global clock_sink_lists
+  if {[dict exists $clock_sink_lists $clock]} {
+    return [dict get $clock_sink_lists $clock]
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[clock_root [$inst findITerm [get_property $pin lib_pin_name]]] ne $clock} continue
+    lappend sinks $pin
+  }
+  if {![llength $sinks]} {
+    error "clock_balance: clock $clock reaches no register"
+  }
+  dict set clock_sink_lists $clock $sinks
+  return $sinks
+}
+
+# Minimum, mean, maximum and skew by scene, in ps. The path iterators read
+# stale arrivals unless a timing update has run, which worst_slack forces.
+proc clock_spread {clock} {
+  worst_slack -max
+  set values {}
+  foreach pin [clock_sinks $clock] {
+    dict for {scene arrival} [clock_arrivals $pin $clock] {
+      dict lappend values $scene $arrival
+    }
+  }
+  set spread {}
+  dict for {scene list} $values {
+    set low  [tcl::mathfunc::min {*}$list]
+    set high [tcl::mathfunc::max {*}$list]
+    dict set spread $scene [list [llength $list] $low \
+      [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] $high [expr {$high - $low}]]
+  }
+  return $spread
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+# Buffers and gates above a clock net, nearest first, with the input pin of
+# each
+proc tree_chain {net clock} {
+  set chain {}
+  set inputs {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list $chain $inputs]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input CLK
+    } elseif {[string match BUF* $master]} {
+      set input A
+    } else {
+      error "clock_balance: [$cell getName] ($master) in the $clock tree"
+    }
+    lappend chain $cell
+    lappend inputs $input
+    set net [[$cell findITerm $input] getNet]
+  }
+  error "clock_balance: no root above clock net [$net getName]"
+}
+
+# A branch is a clock gate with every register below it, or a leaf buffer of
+# ungated registers. Delay enters a gated branch at the gate's CLK pin and an
+# ungated one at its leaf buffer's input. Each branch keeps the instances
+# above its entry, root last.
+proc clock_branches {block clock scene} {
+  set members {}
+  set heads {}
+  set chains {}
+  foreach pin [clock_sinks $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {![dict exists $chains $net]} {
+      dict set chains $net [tree_chain $net $clock]
+    }
+    lassign [dict get $chains $net] chain inputs
+    if {![llength $chain]} {
+      error "clock_balance: [get_full_name $pin] has no buffer or gate above it"
+    }
+    set index [lsearch -exact $inputs CLK]
+    if {$index < 0} {
+      set index 0
+    }
+    set head [lindex $chain $index]
+    set name [$head getName]
+    dict lappend members $name [arrival_at $pin $clock $scene]
+    dict set heads $name [list $head [lindex $inputs $index] [lrange $chain $index+1 end]]
+  }
+
+  set branches {}
+  foreach name [lsort [dict keys $members]] {
+    set values [dict get $members $name]
+    lassign [dict get $heads $name] head entry above
+    dict set branches $name [dict create head $head entry $entry above $above \
+      sinks [llength $values] mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $branches
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+# Delay buffers that CTS put above the branches (named delaybuf_*), each
+# with its own delay and the branches below it, root side first
+proc delay_buffers {branches clock scene} {
+  set below {}
+  set depth {}
+  dict for {name branch} $branches {
+    set above [dict get $branch above]
+    set count [llength $above]
+    foreach cell $above {
+      incr count -1
+      if {![string match delaybuf_* [lindex [split [$cell getName] /] end]]} continue
+      dict lappend below [$cell getName] $name
+      dict set depth [$cell getName] $count
+    }
+  }
+  set buffers {}
+  foreach name [lsort [dict keys $below]] {
+    set cell [[ord::get_db_block] findInst $name]
+    set input [arrival_at [get_pins $name/A] $clock $scene]
+    set delays {}
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend delays [expr {[arrival_at $load $clock $scene] - $input}]
+    }
+    lappend buffers [list [dict get $depth $name] $name \
+      [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [lsort -unique [dict get $below $name]]]
+  }
+  return [lsort -integer -index 0 [lsort -index 1 $buffers]]
+}
+
+# Predicted branch means for a target: a delay buffer goes where that brings
+# the latest branch below it nearer the target, and each branch then takes
+# as many pad buffers as bring it nearest the target.
+proc plan_for_target {branches buffers target step} {
+  set means [dict map {name branch} $branches {dict get $branch mean}]
+  set removed {}
+  foreach buffer $buffers {
+    lassign $buffer depth name delay below
+    set latest [tcl::mathfunc::max {*}[lmap branch $below {dict get $means $branch}]]
+    if {$latest - $delay / 2 < $target} continue
+    foreach branch $below {
+      dict set means $branch [expr {[dict get $means $branch] - $delay}]
+    }
+    lappend removed $name
+  }
+  set pads {}
+  dict for {name mean} $means {
+    set count [expr {max(0, round(($target - $mean) / $step))}]
+    if {$count} {
+      dict set pads $name $count
+      dict set means $name [expr {$mean + $count * $step}]
+    }
+  }
+  return [list $removed $pads $means]
+}
+
+proc predicted_spread {branches means} {
+  set total 0.0
+  set sinks 0
+  dict for {name mean} $means {
+    set count [dict get $branches $name sinks]
+    set total [expr {$total + $mean * $count}]
+    incr sinks $count
+  }
+  set values [dict values $means]
+  return [list [expr {$total / $sinks}] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Loads of the buffer's output move to its input net
+proc remove_clock_buffer {block name} {
+  set cell [$block findInst $name]
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# A chain of pad buffers between a branch's entry pin and its net, beside
+# the entry. Each pad gets a name of its own from the running count.
+proc pad_branch {block branch count} {
+  global pad_master pad_serial
+  set head [dict get $branch head]
+  set entry [$head findITerm [dict get $branch entry]]
+  set box [$head getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    incr pad_serial
+    set buffer [odb::dbInst_create $block $pad_master clock_pad_$pad_serial]
+    set net [odb::dbNet_create $block clock_pad_net_$pad_serial]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$entry getNet]
+    $entry disconnect
+    $entry connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Removes up to count pad buffers next to a branch's entry, and returns how
+# many it removed
+proc unpad_branch {block branch count} {
+  set head [dict get $branch head]
+  set entry [dict get $branch entry]
+  set removed 0
+  while {$removed < $count} {
+    set driver [net_driver [[$head findITerm $entry] getNet]]
+    if {$driver eq "NULL"} break
+    set name [[$driver getInst] getName]
+    if {![string match clock_pad_* [lindex [split $name /] end]]} break
+    remove_clock_buffer $block $name
+    incr removed
+  }
+  return $removed
+}
+
+proc pad_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [lindex [split [$inst getName] /] end]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Mean delay of the pad buffers, input to load
+proc pad_delay {block clock scene} {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_pad_* [lindex [split [$inst getName] /] end]]} continue
+    set input [arrival_at [get_pins [$inst getName]/A] $clock $scene]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend delays [expr {[arrival_at $load $clock $scene] - $input}]
+    }
+  }
+  if {![llength $delays]} {
+    error "clock_balance: no pad buffer to measure"
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+proc report_clock_spread {channel stage} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    dict for {scene row} [clock_spread $clock] {
+      lassign $row sinks low mean high skew
+      puts $channel [format "%-8s %-8s %-6s %8d %10.1f %10.1f %10.1f %10.1f" \
+        $stage $clock $scene $sinks $low $mean $high $skew]
+      puts [format "CLOCK_BALANCE %s %s %s sinks %d min_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f" \
+        $stage $clock $scene $sinks $low $mean $high $skew]
+    }
+  }
+}
+
+# The SRAM clocks hang on the register tree and move with it
+proc sram_arrival_lines {stage block clock} {
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    dict for {scene arrival} [clock_arrivals [get_pins [$inst getName]/clk] $clock] {
+      lappend lines [format "%-8s %-50s %-6s %10.1f" $stage [$inst getName] $scene $arrival]
+    }
+  }
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+
+read_tree_constraints
+estimate_parasitics -placement
+
+set balance_report [open $report_dir/6_1_cts_balance.rpt w]
+puts $balance_report [format "%-8s %-8s %-6s %8s %10s %10s %10s %10s" \
+  stage clock scene sinks min_ps mean_ps max_ps skew_ps]
+report_clock_spread $balance_report before
+set sram_before [sram_arrival_lines before $block $balance_clock]
+set branches [clock_branches $block $balance_clock $balance_scene]
+set buffers  [delay_buffers $branches $balance_clock $balance_scene]
+
+# ----------------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------------
+
+# A BUFx2 driving one gate or buffer input gave about 23 ps at SS on run 8's
+# tree. Later passes take the step that the pads have shown.
+set pad_step 22.5
+
+set means [lmap branch [dict values $branches] {dict get $branch mean}]
+set best {}
+for {set target [expr {int(floor([tcl::mathfunc::min {*}$means]))}]} \
+    {$target <= int(ceil([tcl::mathfunc::max {*}$means]))} {incr target} {
+  lassign [plan_for_target $branches $buffers $target $pad_step] removed pads predicted
+  lassign [predicted_spread $branches $predicted] mean skew
+  if {$mean > $balance_mean_limit} continue
+  if {![llength $best] || $skew < [lindex $best 1] - 0.05} {
+    set best [list $target $skew $mean $removed $pads]
+  }
+}
+if {![llength $best]} {
+  error "clock_balance: no target keeps the $balance_clock mean at or below $balance_mean_limit ps"
+}
+lassign $best target skew mean removed pads
+puts [format "CLOCK_BALANCE target_ps %d predicted_mean_ps %.1f predicted_skew_ps %.1f delay_buffers_removed %d branches_padded %d" \
+  $target $mean $skew [llength $removed] [dict size $pads]]
+
+# ----------------------------------------------------------------------------
+# Trim and pad
+# ----------------------------------------------------------------------------
+
+foreach name $removed {
+  remove_clock_buffer $block $name
+}
+
+set pad_master [[ord::get_db] findMaster $balance_pad_cell]
+if {$pad_master eq "NULL"} {
+  error "clock_balance: no LEF master $balance_pad_cell"
+}
+set pad_serial 0
+dict for {name count} $pads {
+  pad_branch $block [dict get $branches $name] $count
+}
+
+# Later passes measure again and move each branch by whole pad buffers
+# towards the target, with the step that the pads have shown.
+for {set pass 1} {$pass < $balance_passes} {incr pass} {
+  estimate_parasitics -placement
+  worst_slack -max
+  set measured [clock_branches $block $balance_clock $balance_scene]
+  if {[pad_count $block]} {
+    set pad_step [pad_delay $block $balance_clock $balance_scene]
+  }
+  set changed 0
+  dict for {name branch} $measured {
+    set count [expr {round(($target - [dict get $branch mean]) / $pad_step)}]
+    if {$count > 0} {
+      pad_branch $block $branch $count
+      incr changed $count
+    } elseif {$count < 0} {
+      incr changed [unpad_branch $block $branch [expr {-$count}]]
+    }
+  }
+  puts [format "CLOCK_BALANCE pass %d pad_step_ps %.1f pad_buffers_changed %d" $pass $pad_step $changed]
+  if {!$changed} break
+}
+
+# ----------------------------------------------------------------------------
+# Legalize and report
+# ----------------------------------------------------------------------------
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_spread $balance_report after
+
+set added [pad_count $block]
+puts $balance_report ""
+puts $balance_report [format "%-8s %-50s %-6s %10s" stage sram scene arrival_ps]
+puts $balance_report [join [concat $sram_before [sram_arrival_lines after $block $balance_clock]] \n]
+puts $balance_report ""
+puts $balance_report [format "target_ps              %d" $target]
+puts $balance_report [format "delay_buffers_removed  %d" [llength $removed]]
+puts $balance_report [format "pad_buffers_added      %d" $added]
+puts $balance_report [format "seconds                %d" [expr {[clock seconds] - $balance_start}]]
+close $balance_report
+puts "CLOCK_BALANCE delay_buffers_removed [llength $removed] pad_buffers_added $added seconds [expr {[clock seconds] - $balance_start}]"
