@@ -37,3 +37,4 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * Run 4: ``04_route_signoff.rst``
 * Run 5: ``05_clean_signoff.rst``
 * Run 6: ``06_clean_signoff_eco.rst``
+* Run 9: ``09_clock_balance.rst``

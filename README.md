@@ -109,6 +109,9 @@ and 100 C with 5% OCV.
   placement (run 6 record, section 7) found the causes: the clock port's
   weak driver 112 um from the root, and four clock gates that each clock
   registers over most of the die.
+  With regional gates, the tree builder's delay buffers overshoot. A
+  balance step after the tree brought clk to 348.8 ps mean and 47.9 ps skew
+  at SS on run 8's placement (run 9, estimated parasitics, not yet routed).
 - The port registers' arrivals reach 31.0 ps from their clock's mean (4 of
   1,136 beyond 30 ps, run 6). The sign-off clocks check passes.
 - The outline follows the synthesized area: the floorplan stage sizes the
