@@ -158,7 +158,7 @@ CORNER_TCL := flow/corners.tcl flow/common.tcl
 ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_reroute.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
 	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)

@@ -38,6 +38,8 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * Run 4: ``04_route_signoff.rst``
 * Run 5: ``05_clean_signoff.rst``
 * Run 6: ``06_clean_signoff_eco.rst``
+* Run 8: ``08_regional_gates.rst``
 * Run 9: ``09_rtl_check.rst``
 * CI time by part, before and after stopping at global placement:
   ``10_ci_time.rst``
+* Run 11: ``11_clock_balance.rst``
