@@ -26,7 +26,10 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 4  2026-12-23   3b33bbc GDS, sign-off   -20.7     -85.3     -16.1  0        0   18,184 (62%)
 5  2026-12-23   c7c2727 GDS, sign-off   -26.4     -124.7    -13.9  0        0   18,184 (62%)
 6  2026-12-23   6139955 GDS, sign-off   +10.6     0         +2.1   0        0   19,206 (65%)
+8  2026-12-24   8c6632c global route    0.0       0         0      0        n/a 18,505 (63%)
 9  2026-12-24   1f66ad1 placement       +1.4      0         n/a    n/a      n/a 16,955 (58%)
+11 2026-12-24   3965728 clock tree      +6.5      0         0      n/a      n/a 18,245 (62%)
+12 2026-12-24   3d5844e global route    0.0       0         0      0        n/a 17,894 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -43,3 +46,4 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * CI time by part, before and after stopping at global placement:
   ``10_ci_time.rst``
 * Run 11: ``11_clock_balance.rst``
+* Run 12: ``12_closure_flow_grt.rst``
