@@ -15,7 +15,9 @@ flow's own report of the stage reached. Placement-stage figures use ideal
 clocks and placement parasitics, so hold is not yet judged there. Area is
 ``report_design_area`` (standard cells and SRAMs) at the stage reached.
 From run 4 on, slack and hold are the sign-off run's worst over its corners
-(hold at SS), and DRC is the router's count after detailed routing.
+(hold at SS), and DRC is the router's count after detailed routing. Runs 7 to 12
+have no sign-off verdict, so their figures are the flow's own (run 7: its
+extraction after detailed route, hold at FF).
 
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 #  Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
@@ -26,6 +28,7 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 4  2026-12-23   3b33bbc GDS, sign-off   -20.7     -85.3     -16.1  0        0   18,184 (62%)
 5  2026-12-23   c7c2727 GDS, sign-off   -26.4     -124.7    -13.9  0        0   18,184 (62%)
 6  2026-12-23   6139955 GDS, sign-off   +10.6     0         +2.1   0        0   19,206 (65%)
+7  2026-12-24   f362234 detailed route  +7.9      0         -2.9   0        0   18,553 (63%)
 8  2026-12-24   8c6632c global route    0.0       0         0      0        n/a 18,505 (63%)
 9  2026-12-24   1f66ad1 placement       +1.4      0         n/a    n/a      n/a 16,955 (58%)
 11 2026-12-24   3965728 clock tree      +6.5      0         0      n/a      n/a 18,245 (62%)
@@ -41,6 +44,7 @@ From run 4 on, slack and hold are the sign-off run's worst over its corners
 * Run 4: ``04_route_signoff.rst``
 * Run 5: ``05_clean_signoff.rst``
 * Run 6: ``06_clean_signoff_eco.rst``
+* Run 7: ``07_ties_clock_pin_route.rst``
 * Run 8: ``08_regional_gates.rst``
 * Run 9: ``09_rtl_check.rst``
 * CI time by part, before and after stopping at global placement:

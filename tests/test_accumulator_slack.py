@@ -90,6 +90,6 @@ def test_all_loops_reported(tmp_path):
 def test_missing_and_open_loops_fail(tmp_path):
     code, output = run_report(tmp_path, loop_netlist(missing=(3, "sum2"), open_loop=(1, "sum1")))
     assert code == 1, output
-    assert "ACCUMULATOR lane 3 sum2 has 0 registers, expected 32" in output
-    assert "ACCUMULATOR lane 1 sum1: no timed path from the sum back to itself" in output
-    assert "ACCUMULATOR FAIL: 2 loops not found" in output
+    assert "ACCUMULATOR FAIL: no registers match g_lane[3].u_lane/sum2[*]" in output
+    assert "ACCUMULATOR FAIL: no timed path from g_lane[1].u_lane/sum1 back to itself" in output
+    assert "ACCUMULATOR FAIL: 2 of 8 loops without a path" in output
