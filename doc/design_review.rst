@@ -200,8 +200,10 @@ The findings are listed below.
        section 6.2 and about 50 in section 3.5.
      - Every unit stall copy now carries ``keep`` as the part copies do,
        so that the netlist holds all 20 copies.
-     - count of the flip-flops loaded from ``stall_next`` in the netlist of
-       ``make synth``, rtl check of the next ``make signoff``
+     - synthesized netlist of run 12: 20 stall copies (six in the
+       reference unit, eight in the solve unit, one in the image buffer,
+       each lane and the records) besides the records' ``stall_next``;
+       rtl check of the next ``make signoff``
    * - C2
      - medium
      - Two gates still clock registers read in more than one region.
