@@ -78,10 +78,11 @@ The repair step ran ``repair_design`` (6 buffers on 6 long nets, 44 s),
 setup repair (nothing to do) and hold repair with a 5 ps margin (124
 endpoints, 89 delay cells, 22 s), and legalized 132 cells. Its incremental
 global route rerouted 206 nets in 0.5 s. The detailed route that followed
-visited the whole die as expected: after 45 minutes its first pass stood at
-70% with 1,090 violations, at a machine load of about 15. It was stopped
-there, unfinished, to land the session, so the repair mode's time and
-result on this design are still unknown.
+visited the whole die as expected. Its first pass stood at 70% with 1,090
+violations after 21 minutes, when the kernel killed it for memory (32.1 GB
+resident, make error 137), because the sign-off run of the swap copy below
+was running beside it. The repair mode's time and result on this design are
+therefore still unknown, and the two runs must not share the machine.
 
 A second copy of the routed database went through the swap ECO alone
 (``ECO_MODE=swap``, 6 threads), which cannot add cells:
@@ -91,11 +92,19 @@ A second copy of the routed database went through the swap ECO alone
    ECO hold pass: 12 cells on failing hold paths, 0 of them SLVT and swappable, 0 to LVT
    ECO after: 1 corner and side(s) missing timing, 0 slew, load or fanout misses
 
-It then went on to fill, GDS, views, the own checks and ``signoff run``. The
-sign-off run had passed lock, placement, size, structure, design, grid,
-equiv, crossings and lvs when it was stopped to land the session, so it
-gave no verdict on electrical, slack or rtl. Its timing reports were
-already written, and they show in both modes:
+It then went on to fill, GDS, views, the own checks and ``signoff run``.
+By the time the session landed, the sign-off run had passed lock,
+placement, size, structure, design, grid, equiv, crossings, lvs,
+parasitics, corners and macros, and failed slack on hold alone:
+
+::
+
+   FAIL  slack        34 of 36 items passed, 2273 s
+           fail hold/func/FF: -0.002882 ns (at least 0), u_image_buffer/g_queue[0].g_entry[1].stored_word[48]$_DFF_P_/QN to u_image_buffer/u_sram_odd0/u_macro/wd_in[48]; 2 of 27868 endpoints miss, by 0.004493 ns in all
+
+Setup was met at every corner in both modes. The electrical and rtl checks
+had not reported when the run was stopped. Its timing reports were already
+written, and they show in both modes:
 
 =============================== ========================================
 Report (sign-off run, run 7)    Worst
@@ -120,8 +129,8 @@ of the pass-through column.
 
 Splitting the tie net and the 20% margins removed every slew and load miss
 that the flow's extraction sees. The 10 ps hold margin at global route left
-two endpoints 2.9 ps short after extraction, so the loss from global route
-to extraction reached about 13 ps there. Those misses need the repair ECO
+two endpoints 2.9 ps short after extraction, both SRAM write-data inputs,
+so the loss from global route to extraction reached about 13 ps there. Those misses need the repair ECO
 or a margin a few picoseconds wider on those paths.
 
 5 Not run

@@ -39,8 +39,9 @@ delay cells against 13,874 in run 6, 61% utilization against 65%, clk 341.7
 ps mean and 52.1 ps skew at SS (estimated). It was not routed. Run 7, which
 had the tie split, margins and pin buffer but run 6's gates, was routed with
 0 violations, and the flow's extraction found no slew, load or fanout miss
-and two hold ends 2.9 ps short at FF. Its sign-off run and its repair ECO
-were stopped unfinished. No clean `make signoff` of the current commit has
+and two hold ends 2.9 ps short at FF. Its sign-off run (swap ECO only) met
+setup everywhere and failed slack on those two hold ends before it was
+stopped unfinished. Its repair ECO was killed for memory. No clean `make signoff` of the current commit has
 run. The figures below come from run 6 unless a run is named. SS is 0.63 V
 and 100 C with 5% OCV.
 
@@ -134,8 +135,9 @@ and 100 C with 5% OCV.
   The repair ECO (`ECO_MODE=repair`) found them and added 89 delay cells in
   22 s, but its detailed route visits the whole die in every pass, as
   OpenROAD offers no option to confine it. On run 7 its first pass had
-  reached 70% after 45 minutes when it was stopped. Its time on this
-  design is therefore still open.
+  reached 70% after 21 minutes when the kernel killed it for memory (32.1
+  GB), with a sign-off run beside it. Its time on this design is still
+  open.
 - Hold delay cells: 3,088 at global route in run 12, against the aim of
   fewer than 3,000, and 61% utilization at global route against the aim of
   60% after routing. Not yet routed.
