@@ -102,7 +102,10 @@ parasitics, corners and macros, and failed slack on hold alone:
    FAIL  slack        34 of 36 items passed, 2273 s
            fail hold/func/FF: -0.002882 ns (at least 0), u_image_buffer/g_queue[0].g_entry[1].stored_word[48]$_DFF_P_/QN to u_image_buffer/u_sram_odd0/u_macro/wd_in[48]; 2 of 27868 endpoints miss, by 0.004493 ns in all
 
-Setup was met at every corner in both modes. The electrical and rtl checks
+Setup was met at every corner in both modes. The own checks on the swap
+copy's final netlist passed: scan shift through all eight chains, the
+four-state reset run (0 unknown control samples), SLVT share (11.7% of
+85,733 cells) and the accumulator-loop report (worst +100.0 ps). The electrical and rtl checks
 had not reported when the run was stopped. Its timing reports were already
 written, and they show in both modes:
 
