@@ -95,7 +95,8 @@ A second copy of the routed database went through the swap ECO alone
 It then went on to fill, GDS, views, the own checks and ``signoff run``.
 By the time the session landed, the sign-off run had passed lock,
 placement, size, structure, design, grid, equiv, crossings, lvs,
-parasitics, corners and macros, and failed slack on hold alone:
+parasitics, corners, macros, coverage and power, and failed slack on hold
+alone:
 
 ::
 
