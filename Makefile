@@ -255,18 +255,27 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 # Hand-off views
 # ============================================================================
 
-VIEWS        ?= build/views
-VIEW_SDC_DIR := $(VIEWS)/sdc_in
-VIEW_FILES   := $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v \
-                $(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_fast.lib \
-                $(VIEWS)/ddb_channel_slow.spef $(VIEWS)/ddb_channel_fast.spef \
-                $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_channel.shift.sdc
+VIEWS          ?= build/views
+VIEW_SDC_DIR   := $(VIEWS)/sdc_in
+VIEW_MODEL_DIR := $(VIEWS)/timing_model
+VIEW_FILES     := $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v \
+                  $(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_slow_early.lib \
+                  $(VIEWS)/ddb_channel_fast.lib $(VIEWS)/ddb_channel_fast_early.lib \
+                  $(VIEWS)/ddb_channel_slow.spef $(VIEWS)/ddb_channel_fast.spef \
+                  $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_channel.shift.sdc
 
 views: $(VIEW_FILES) $(VIEWS)/ddb_channel.gds
 
 RUN_VIEW = mkdir -p $(VIEWS) $(LOGS) && \
-  VIEW=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+  VIEW=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) VIEW_MODEL_DIR=$(VIEW_MODEL_DIR) \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+
+# The timing model of a corner, moved to the arcs measured on the flat block
+# with derates, gives the late view and the early view of that corner.
+WRITE_LIBERTY = $(PYTHON) scripts/view_liberty.py \
+  --model $(VIEW_MODEL_DIR)/ddb_channel_$(1).lib --arcs $(VIEW_MODEL_DIR)/ddb_channel_$(1).arcs \
+  --late $(VIEWS)/ddb_channel_$(1).lib --early $(VIEWS)/ddb_channel_$(1)_early.lib \
+  2>&1 | tee -a $(LOGS)/views_$(1).log
 
 # write_timing_model counts the SDC's port driver into every arc, so the
 # views are written from copies of the SDCs without it.
@@ -281,12 +290,15 @@ $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.v &: $(BUILD)/6_final.odb
 	$(call RUN_VIEW,abstract)
 
 # Each timing view extracts its own corner's SPEF and is timed on it
-$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_slow.spef $(VIEWS)/ddb_channel.func.sdc &: \
-  $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+$(VIEWS)/ddb_channel_slow.lib $(VIEWS)/ddb_channel_slow_early.lib $(VIEWS)/ddb_channel_slow.spef \
+  $(VIEWS)/ddb_channel.func.sdc &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp flow/views.tcl scripts/view_liberty.py
 	$(call RUN_VIEW,slow)
+	$(call WRITE_LIBERTY,slow)
 
-$(VIEWS)/ddb_channel_fast.lib $(VIEWS)/ddb_channel_fast.spef &: $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp
+$(VIEWS)/ddb_channel_fast.lib $(VIEWS)/ddb_channel_fast_early.lib $(VIEWS)/ddb_channel_fast.spef &: \
+  $(BUILD)/6_final.odb $(VIEW_SDC_DIR)/stamp flow/views.tcl scripts/view_liberty.py
 	$(call RUN_VIEW,fast)
+	$(call WRITE_LIBERTY,fast)
 
 $(VIEWS)/ddb_channel.shift.sdc: $(BUILD)/6_final.odb $(VIEWS)/ddb_channel_slow.spef $(VIEW_SDC_DIR)/stamp
 	$(call RUN_VIEW,shift)
