@@ -34,9 +34,6 @@ EDGES = {
 # error could hide a hold miss at the chip level.
 TOLERANCE_PS = 8.0
 
-# Arcs compared with the flat timing; every group is timed against its budget
-COMPARED = ["img_data", "ref_data", "hwdata", "rec_data", "hrdata"]
-
 CORNERS = {"slow": "SS 0.63 V 100 C", "fast": "FF 0.77 V 0 C"}
 
 
@@ -150,12 +147,9 @@ def write_wrapper(pins, path):
 # Timing sessions
 # ----------------------------------------------------------------------------
 
-def run_session(command, environment, log):
-    result = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment},
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    Path(log).write_text(result.stdout)
+def read_session(text, log):
     timing, latency = {}, {}
-    for line in result.stdout.splitlines():
+    for line in text.splitlines():
         fields = line.split()
         if fields[:1] in (["VIEW_TIMING"], ["VIEW_NOMINAL"]) and len(fields) == 6:
             tag, group, delay, slack, arc, port = fields
@@ -164,6 +158,14 @@ def run_session(command, environment, log):
             latency[fields[1]] = float(fields[2])
         elif re.match(r"^(\[ERROR|Error)", line):
             raise SystemExit(f"CHECK_VIEWS FAIL: {line.strip()} (log {log})")
+    return timing, latency
+
+
+def run_session(command, environment, log):
+    result = subprocess.run(command, cwd=ROOT, env={**os.environ, **environment},
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    Path(log).write_text(result.stdout)
+    timing, latency = read_session(result.stdout, log)
     if result.returncode != 0 or not timing:
         raise SystemExit(f"CHECK_VIEWS FAIL: {command[0]} ended with {result.returncode}, "
                          f"{len(timing)} slacks read (log {log})")
@@ -175,13 +177,21 @@ def check_corner(corner, arguments, wrapper, out):
     threads = str(arguments.threads)
     common = {"VIEW_CORNER": corner, "FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")}
 
-    flat, latency = run_session(
-        ["openroad", "-threads", threads, "-no_init", "-exit", "scripts/view_timing.tcl"],
-        {**common, "VIEW_SIDE": "flat", "VIEW_DATABASE": arguments.database,
-         "VIEW_SPEF": str(Path(arguments.views) / f"{DESIGN}_{corner}.spef"),
-         "FLOW_BUILD": str(out), "NUM_CORES": threads,
-         "SDC_FILES": str(Path(arguments.sdc_dir) / f"{DESIGN}.func.sdc")},
-        out / f"flat_{corner}.log")
+    if arguments.flat_logs:
+        log = Path(arguments.flat_logs) / f"flat_{corner}.log"
+        if not log.is_file():
+            return [f"{corner}: no flat session log {log}"]
+        flat, latency = read_session(log.read_text(), log)
+        if not flat:
+            return [f"{corner}: no flat timing in {log}"]
+    else:
+        flat, latency = run_session(
+            ["openroad", "-threads", threads, "-no_init", "-exit", "scripts/view_timing.tcl"],
+            {**common, "VIEW_SIDE": "flat", "VIEW_DATABASE": arguments.database,
+             "VIEW_SPEF": str(Path(arguments.views) / f"{DESIGN}_{corner}.spef"),
+             "FLOW_BUILD": str(out), "NUM_CORES": threads,
+             "SDC_FILES": str(Path(arguments.sdc_dir) / f"{DESIGN}.func.sdc")},
+            out / f"flat_{corner}.log")
     for clock in ("clk", "hclk"):
         if clock not in latency:
             failures.append(f"{corner}: no mean arrival of {clock} from the flat session")
@@ -189,13 +199,16 @@ def check_corner(corner, arguments, wrapper, out):
     model, _ = run_session(
         ["sta", "-threads", threads, "-no_splash", "-no_init", "-exit", "scripts/view_timing.tcl"],
         {**common, "VIEW_SIDE": "model", "VIEW_WRAPPER": str(wrapper),
-         "VIEW_LIBERTY": str(Path(arguments.views) / f"{DESIGN}_{corner}.lib"),
+         "VIEW_LIBERTY_LATE": str(Path(arguments.views) / f"{DESIGN}_{corner}.lib"),
+         "VIEW_LIBERTY_EARLY": str(Path(arguments.views) / f"{DESIGN}_{corner}_early.lib"),
          "VIEW_CLK_LATENCY": f"{latency['clk']:.2f}", "VIEW_HCLK_LATENCY": f"{latency['hclk']:.2f}"},
         out / f"model_{corner}.log")
 
     print(f"\n{corner} corner ({CORNERS[corner]}), mean arrival clk {latency['clk']:.1f} ps, "
           f"hclk {latency['hclk']:.1f} ps. Arcs and slacks in ps, nominal is the flat block "
           f"without derates.")
+    if arguments.flat_logs:
+        print(f"  flat timing read from {Path(arguments.flat_logs) / f'flat_{corner}.log'}")
     print(f"  {'group':<13} {'check':<6} {'view':>8} {'flat':>8} {'diff':>7} {'nominal':>8} {'diff':>7} "
           f"{'slack':>8} {'flat':>8}  worst port of the view")
     groups = list(dict.fromkeys(group for _, group, _ in model))
@@ -213,9 +226,7 @@ def check_corner(corner, arguments, wrapper, out):
         if view_slack < 0:
             failures.append(f"{corner} {group} {check}: slack {view_slack:.1f} ps through the view misses the budget")
             notes.append("budget missed")
-        if group not in COMPARED:
-            notes.append("not compared")
-        elif abs(difference) > TOLERANCE_PS:
+        if abs(difference) > TOLERANCE_PS:
             failures.append(f"{corner} {group} {check}: arc {view_arc:.1f} ps in the view against "
                             f"{flat_arc:.1f} ps flat, {difference:+.1f} ps beyond {TOLERANCE_PS:.0f} ps")
             notes.append("beyond tolerance")
@@ -232,6 +243,7 @@ def main():
     parser.add_argument("--sdc-dir", default="build/views/sdc_in")
     parser.add_argument("--lef", help="LEF to check instead of the views' own")
     parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--flat-logs", help="folder of earlier flat sessions' logs, read in place of new ones")
     parser.add_argument("--out", default="build/check_views")
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()

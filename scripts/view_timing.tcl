@@ -59,9 +59,12 @@ if {$side eq "flat"} {
   }
 } else {
   # The view as a black box inside a top of the same ports, with the outside
-  # delays moved by the block's mean clock arrival measured on the flat side
+  # delays moved by the block's mean clock arrival measured on the flat side.
+  # The late view serves setup and the early view hold, as an integrator
+  # reads them.
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner_id}_nldm_220122.lib.gz
-  read_liberty $::env(VIEW_LIBERTY)
+  read_liberty -max $::env(VIEW_LIBERTY_LATE)
+  read_liberty -min $::env(VIEW_LIBERTY_EARLY)
   read_verilog $::env(VIEW_WRAPPER)
   link_design ddb_view_top
 
@@ -80,6 +83,11 @@ if {$side eq "flat"} {
   set_timing_derate -late  1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
   set_timing_derate -late  1.05 -net_delay
+
+  # The block's own derates are inside the view's arcs
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+  set_timing_derate -late  1.0 -cell_delay [get_cells u_block]
+
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports $data_inputs]
   set_load 4 [all_outputs]
 
@@ -136,8 +144,8 @@ proc report_groups {tag} {
 
 report_groups VIEW_TIMING
 
-# The view carries no OCV of its own, so the flat block is also timed
-# without the derates to show how much of a difference that explains.
+# The flat block is timed once more without derates, to show the share of
+# each arc that they make up.
 if {$side eq "flat"} {
   unset_timing_derate
   report_groups VIEW_NOMINAL
