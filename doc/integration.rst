@@ -23,57 +23,139 @@ clocking and budgets in GLANDON-DDB Channel Specification. Figures marked
 ``make views`` writes the hand-off views to ``build/views/``. They are listed
 below.
 
-===================== =============================== =====================================
+===================== =============================== ==========================================
 View                  File                            Content
-===================== =============================== =====================================
+===================== =============================== ==========================================
 GDS                   ``ddb_channel.gds``             full layout, SRAMs merged
 LEF abstract          ``ddb_channel.lef``             outline, pins, obstructions M1 to M9
-Liberty, slow         ``ddb_channel_slow.lib``        SS, 0.63 V, 100 C, func mode
-Liberty, fast         ``ddb_channel_fast.lib``        FF, 0.77 V, 0 C, func mode
+Liberty, slow, late   ``ddb_channel_slow.lib``        SS, 0.63 V, 100 C, func mode, latest arcs
+Liberty, slow, early  ``ddb_channel_slow_early.lib``  SS, 0.63 V, 100 C, func mode, earliest arcs
+Liberty, fast, late   ``ddb_channel_fast.lib``        FF, 0.77 V, 0 C, func mode, latest arcs
+Liberty, fast, early  ``ddb_channel_fast_early.lib``  FF, 0.77 V, 0 C, func mode, earliest arcs
 Netlist               ``ddb_channel.v``               final netlist with scan
-Parasitics, slow      ``ddb_channel_slow.spef``       extracted for the slow view
-Parasitics, fast      ``ddb_channel_fast.spef``       extracted for the fast view
+Parasitics, slow      ``ddb_channel_slow.spef``       extracted for the slow views
+Parasitics, fast      ``ddb_channel_fast.spef``       extracted for the fast views
 Constraints, func     ``ddb_channel.func.sdc``        functional mode
 Constraints, shift    ``ddb_channel.shift.sdc``       scan shift mode
-===================== =============================== =====================================
+===================== =============================== ==========================================
 
-Each Liberty view is written by a timer run with only its own corner loaded,
-so the fast view carries the fast clock-to-output and shows hold at the chip
-level correctly. The views are written from the mode's SDC without the input
-driving cell, because the timing model would otherwise count the driver into
-every arc. Each of these runs also extracts the routed block and writes the
-SPEF of its corner, on which its Liberty view is timed. The kit has one
+2.1 Reading the Liberty views
+-----------------------------
+
+Each corner has a late and an early view of the same cell ``ddb_channel``.
+Both hold the same setup and hold arcs at the inputs. At each output the
+late view holds the delay of the latest path from the clock pin, and the
+early view that of the earliest path. A timer reads the pair as the maximum
+and minimum library of one corner. In OpenSTA, for an instance
+``u_channel`` at the slow corner, this reads as follows:
+
+.. code-block:: tcl
+
+   read_liberty -max ddb_channel_slow.lib
+   read_liberty -min ddb_channel_slow_early.lib
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_channel]
+   set_timing_derate -late  1.0 -cell_delay [get_cells u_channel]
+
+Every arc already carries the block's own on-chip variation of 5% on cells
+and nets and 10% on the SRAM. A setup arc takes the data path late and the
+clock path early, and a hold arc the reverse. The latest output takes both
+late and the earliest output both early. The chip must therefore exempt the
+block's instances from its own cell derates, as above, to avoid derating
+them twice. The arcs carry no clock uncertainty, which the chip adds. The
+chip's clock path ends at the ``clk`` and ``hclk`` pins, where the arcs
+begin, so its own clock derate and pessimism removal stop there.
+
+A Liberty arc holds one delay, so the spread between the earliest and the
+latest path to an output (215 ps at ``ref_ready`` at SS, on a global-route
+database with estimated parasitics) can only be given by two libraries. With
+one library a chip that times hold from the latest arc is optimistic by
+that spread. The netlist and SPEF are handed over as well, for a chip that
+times the block flat.
+
+2.2 How the Liberty views are made
+----------------------------------
+
+Each view pair is written by a timer run with only its own corner loaded,
+so the fast views carry the fast clock-to-output. The run reads the SDC of
+the func mode without the input driving cell, because the timing model would
+otherwise count the driver into every arc. It extracts the routed block and
+writes the SPEF of its corner, on which the views are timed. The kit has one
 extraction model, so the two SPEF files carry the same resistance and
-capacitance. Timing inside the block that involves the SRAMs rests on their
-typical-only view with a 10% derate and is an estimate.
+capacitance.
+
+OpenSTA's ``write_timing_model`` leaves out the SDC's derates and writes one
+clock-to-output arc per output, that of the latest path. The same run
+therefore measures each port's arcs on the flat block with the derates
+applied and without uncertainty. The setup and hold times come from the
+required times at each input, driven by ``BUFx2_ASAP7_75t_R`` as in section
+3. The latest and earliest clock-to-output delays come from the arrivals at
+each output with its 4 fF load. ``scripts/view_liberty.py`` then moves each
+table of the timing model by the difference at that reference point. For an
+output the point lies at 4 fF plus the capacitance of the view's output pin
+(1.46 fF at ``img_ready``), because the timer adds that pin to the load of
+the net. It
+moves the clock-to-output tables once to the latest arc for the late view
+and once to the earliest arc for the early view, and leaves the transition
+tables as written.
+
+The shift assumes that a table keeps its shape over load. In the flat block
+the part of a clock-to-output delay that grows with load is derated as well,
+so away from 4 fF the late view is optimistic and the early view pessimistic
+by 5% of that growth, about 5 ps at 46 fF and 11 ps at 92 fF. The setup and
+hold times are single values at the transition of the buffer above. An
+input driven more slowly reaches its registers later than the views show.
+The effect is largest at ``ref_valid``, whose 9 fF pin makes its setup time
+at SS about 12 ps longer with that buffer than with an ideal transition.
+
+``rst_n`` and ``hresetn`` are asynchronous and keep the model's arcs as
+written, without derates. The chip bounds them with ``set_max_delay`` as
+the block's SDC does. Inputs that reach no register in the func mode, such
+as ``scan_en`` and ``test_mode``, have no arc.
+
+Timing inside the block that involves the SRAMs rests on their typical-only
+view with a 10% derate and is an estimate.
+
+2.3 View check
+--------------
 
 ``make check-views`` holds the views to the routed block. The LEF's SIZE must
 be the frozen outline and every signal pin must lie on the edge given in
-section 3. Each Liberty view is then timed as a black box at its own corner,
-with propagated clocks and the SDC's clocks, uncertainties, derates, port
-driver and load, and with the outside delays of section 3 counted from the
-block's mean clock arrival as measured on the routed block. A port group with
-negative slack through the view misses its budget. The checked arcs are listed
-below. Each is compared with the flat routed block at the same corner under
-the same SDC, and a difference beyond 8 ps fails the check. The limit is the
-SDC's hold uncertainty, the smallest margin that the block is timed with, so
-a larger error could hide a hold miss at the chip level.
+section 3. The two Liberty views of each corner are then read as in section
+2.1 into a top of the same ports and timed at that corner, with propagated
+clocks and the SDC's clocks, uncertainties, derates, port driver and load,
+and with the outside delays of section 3 counted from the block's mean clock
+arrival as measured on the routed block. A port group with negative slack
+through the views misses its budget. Each group's worst arc is compared with
+that of the flat routed block at the same corner under the same SDC, for
+setup and hold at the inputs and for the latest and earliest clock to output
+at the outputs. A difference beyond 8 ps fails the check. The limit is the
+SDC's hold uncertainty, the smallest margin that the block is timed with,
+so a larger error could hide a hold miss at the chip level. The groups are
+listed below.
 
-============== ===================================== ==========
-Ports          Arc                                   Clock
-============== ===================================== ==========
-``img_data``   setup and hold                        ``clk``
-``ref_data``   setup and hold                        ``clk``
-``hwdata``     setup and hold                        ``hclk``
-``rec_data``   clock to output, latest and earliest  ``clk``
-``hrdata``     clock to output, latest and earliest  ``hclk``
-============== ===================================== ==========
+============== ========================================================== ========= ========
+Group          Ports                                                      Direction Clock
+============== ========================================================== ========= ========
+img_data       ``img_data``                                               input     ``clk``
+img_valid      ``img_valid``                                              input     ``clk``
+img_ready      ``img_ready``                                              output    ``clk``
+ref_data       ``ref_data``                                               input     ``clk``
+ref_valid      ``ref_valid``                                              input     ``clk``
+ref_ready      ``ref_ready``                                              output    ``clk``
+rec_ready      ``rec_ready``                                              input     ``clk``
+rec_valid      ``rec_valid``                                              output    ``clk``
+rec_data       ``rec_data``                                               output    ``clk``
+thru_in        ``thru_in``                                                input     ``clk``
+thru_out       ``thru_out``                                               output    ``clk``
+ahb_control    ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,    input     ``hclk``
+               ``hready``
+hwdata         ``hwdata``                                                 input     ``hclk``
+ahb_response   ``hreadyout``, ``hresp``                                   output    ``hclk``
+hrdata         ``hrdata``                                                 output    ``hclk``
+============== ========================================================== ========= ========
 
-A view holds one clock-to-output arc for each output, that of its slowest
-path, and its setup and hold times at the inputs carry no OCV derate. Through
-the view, hold at the outputs is therefore optimistic by the spread of the
-block's clock-to-output delays, and the input checks miss the derate of the
-internal clock and data paths.
+An input group is compared on its setup and hold times, and an output group
+on its latest and earliest clock-to-output delays.
 
 3 Pins
 ======

@@ -112,9 +112,11 @@ and 100 C with 5% OCV.
 - An ECO mode that adds buffers and reroutes only the changed nets
   (`ECO_MODE=repair`, or `"repair swap"`), which fails on routing
   violations or misses left.
-- The accumulator-loop table (`make accumulator-slack`), Liberty views and
-  a SPEF for each corner, and the view check (`make check-views`), each
-  seen to fail on a bad input in `tests/`.
+- The accumulator-loop table (`make accumulator-slack`), a late and an
+  early Liberty view and a SPEF for each corner, and the view check (`make
+  check-views`), each seen to fail on a bad input in `tests/`. The Liberty
+  views carry the block's OCV derates and both the latest and the earliest
+  clock-to-output arcs (integration notes, section 2).
 - CI stops the flow after global placement and scan stitching (32.5
   minutes, against about 55).
 
@@ -147,11 +149,13 @@ and 100 C with 5% OCV.
   and the reference slot gates (run 11 record).
 - The corridor reaches 55.8% density after timing repair at placement
   (51.2% at global placement, where the limit is judged; run 7).
-- The view check (`make check-views`): on run 7's global-route database 16
-  of 20 arcs of the Liberty views differ from flat timing by more than 8
-  ps. `write_timing_model` puts no OCV derate into setup and hold arcs and
-  writes only the latest clock-to-output arc, so output hold through the
-  views is optimistic. Not yet run on a routed database.
+- The view check (`make check-views`) has not yet run on a routed
+  database. On a copy of the current global-route database (estimated
+  parasitics) the late and early views of both corners passed, every one of
+  the 60 compared arcs within 1.0 ps of flat timing. `img_ready` met its
+  budget through the slow views by 3.0 ps, against 26.8 ps in flat timing,
+  because the view check counts the budget from the mean clock arrival and
+  the SDC from its reference register's arrival.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA, so the flow's own timing leaves the gated
   registers' shift paths untimed; sign-off times them. After the re-stitch
@@ -197,7 +201,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers, resizes and reroutes the changed nets, `ECO_MODE="repair swap"` runs both in turn, `ECO_MODE=reroute` is the earlier unchecked repair, `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | scan shift, four-state reset run, SLVT share, accumulator-loop report and view check on the final database |
 | `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
-| `make check-views` | LEF outline and pin edges, and both Liberty views timed as black boxes against the port budgets and the flat block |
+| `make check-views` | LEF outline and pin edges, and the late and early Liberty views of each corner timed as a black box against the port budgets and the flat block |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
 Build products go to `build/`, which is not committed.
