@@ -90,18 +90,17 @@ applied and without uncertainty. The setup and hold times come from the
 required times at each input, driven by ``BUFx2_ASAP7_75t_R`` as in section
 3. The latest and earliest clock-to-output delays come from the arrivals at
 each output with its 4 fF load. ``scripts/view_liberty.py`` then moves each
-table of the timing model by the difference at that reference point. For an
-output the point lies at 4 fF plus the capacitance of the view's output pin
-(1.46 fF at ``img_ready``), because the timer adds that pin to the load of
-the net. It
+table of the timing model by the difference at that reference point. It
 moves the clock-to-output tables once to the latest arc for the late view
 and once to the earliest arc for the early view, and leaves the transition
-tables as written.
+tables as written. For an output the reference point lies at 4 fF plus the
+capacitance of the view's output pin (1.46 fF at ``img_ready``), because
+the timer adds that pin to the load of the net.
 
 The shift assumes that a table keeps its shape over load. In the flat block
 the part of a clock-to-output delay that grows with load is derated as well,
 so away from 4 fF the late view is optimistic and the early view pessimistic
-by 5% of that growth, about 5 ps at 46 fF and 11 ps at 92 fF. The setup and
+by 5% of that growth, at most 5.3 ps at 46 fF and 11.2 ps at 92 fF at SS. The setup and
 hold times are single values at the transition of the buffer above. An
 input driven more slowly reaches its registers later than the views show.
 The effect is largest at ``ref_valid``, whose 9 fF pin makes its setup time
