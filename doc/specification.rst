@@ -624,7 +624,9 @@ one row. The outline of the changed netlist, from the floorplan stage of
 run 6, is given below. It replaces that of section 5.9. The regional clock
 gates came later and add 203 cells and 10.0 um2 (73,681 cells and 15,466.6
 um2, SRAMs included, with 174 ICGx1 cells for 159, from ``make synth`` of
-commit d8b07a5). No floorplan has been built from that netlist yet.
+commit d8b07a5). Since run 12 the floorplan takes the outline below as a
+fixed input (section 5.1), and the netlist of run 13, with 73,498 cells and
+15,457.3 um2, fills 52.94% of it at the floorplan.
 
 =============================== ==========================================
 Item                            Run 6

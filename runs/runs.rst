@@ -33,6 +33,7 @@ extraction after detailed route, hold at FF).
 9  2026-12-24   1f66ad1 placement       +1.4      0         n/a    n/a      n/a 16,955 (58%)
 11 2026-12-24   3965728 clock tree      +6.5      0         0      n/a      n/a 18,245 (62%)
 12 2026-12-24   3d5844e global route    0.0       0         0      0        n/a 17,894 (61%)
+13 2026-12-24   3e31c48 GDS, sign-off   +19.6     0         -0.5   0        0   17,785 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -51,3 +52,4 @@ extraction after detailed route, hold at FF).
   ``10_ci_time.rst``
 * Run 11: ``11_clock_balance.rst``
 * Run 12: ``12_closure_flow_grt.rst``
+* Run 13: ``13_release_signoff.rst``, with ``13_accumulator_loops.rst``

@@ -12,38 +12,20 @@ squares at every pixel, one pixel per cycle. Pixels over the programmed
 threshold leave as 128-bit records. The block has eight 256x64 SRAMs, four
 pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
-![Final layout, run 6](runs/img/06_final_layout.png)
-
-The routed layout of run 6 is shown above (supply nets hidden): the SRAMs in
-two rows on the west side with the corridor between them, the pass-through
-column east of them and the lanes, solve unit and registers in the east
-block.
-
 ## Status
 
-Not signed off. The last sign-off verdict is run 6's (commit 6139955): one
-`make signoff` from a clean checkout met setup and hold at every corner in
-both modes and failed only the electrical and rtl checks (listed below and
-in `signoff/pending`).
+Not signed off. The last sign-off verdict is run 13's (one `make signoff`
+from a clean checkout of commit 3e31c48, record in `runs/`): SIGNOFF FAIL
+with 25 checks passed, electrical and rtl among them. Hold misses by 0.5 ps
+on two endpoints at FF (func and shift), and `record` fails because
+`runs/signoff.csv` still holds run 6's figures. Setup is met by +19.6 ps.
+The repair ECO mended the two ends but its detailed route stopped on
+DRT-1231, so the swap ECO's database was signed off. The views and the view
+check were changed after 3e31c48 (late and early Liberty views per corner)
+and ran on a copy of run 13's final database. Figures come from run 13
+unless a run is named.
 
-Since then the closure work has changed the flow and, after RTL freeze, the
-RTL, each for a report named in the specification (sections 5.10, 6.1 and
-6.2): the frozen outline is the floorplan's input, each constant load gets
-its own tie cell, register arrays stay flip-flops for the rtl check, 19 idle
-flip-flops are gone, every clock gate clocks one region, the clk pin moved to
-the north edge with a BUFx12 beside it, the scan chains are re-stitched along
-the clock tree, the gated branches are balanced after the tree, and an ECO
-mode adds buffers and reroutes only changed nets. Run 12 (commit 3d5844e)
-judged all of them at global route: timing met at both corners, 3,088 hold
-delay cells against 13,874 in run 6, 61% utilization against 65%, clk 341.7
-ps mean and 52.1 ps skew at SS (estimated). It was not routed. Run 7, which
-had the tie split, margins and pin buffer but run 6's gates, was routed with
-0 violations, and the flow's extraction found no slew, load or fanout miss
-and two hold ends 2.9 ps short at FF. Its sign-off run (swap ECO only) met
-setup everywhere and failed slack on those two hold ends before it was
-stopped unfinished. Its repair ECO was killed for memory. No clean `make signoff` of the current commit has
-run. The figures below come from run 6 unless a run is named. SS is 0.63 V
-and 100 C with 5% OCV.
+![Final layout, run 13](runs/img/13_final_layout.png)
 
 ## Targets and results
 
@@ -122,34 +104,23 @@ and 100 C with 5% OCV.
 
 ## Open
 
-- Electrical: 187 pins over 0.32 ns at SS in run 6's sign-off run, on one
-  tie net with 133 loads and one 64-load AND2x2. The tie net is now split
-  at the floorplan and repair keeps 20% of slew and load back. On run 7's
-  routed layout the flow's extraction shows no miss, and the timing reports
-  of its unfinished sign-off run show slew and capacitance met in both
-  modes (worst 0.294 ns at SS), but no sign-off verdict has judged it yet.
-- The `rtl` check: run 6's 109 registers and 66 SRAM inputs came from
-  register arrays that synthesis inferred as memories and renumbered. With
-  arrays kept as flip-flops the check passes on the floorplan, scan and
-  placed databases (run 9), not yet on a routed one.
-- Hold after routing: with the 10 ps margin at global route, run 7 left two
-  ends 2.9 ps short at FF after extraction. The swap ECO cannot fix them.
-  The repair ECO (`ECO_MODE=repair`) found them and added 89 delay cells in
-  22 s, but its detailed route visits the whole die in every pass, as
-  OpenROAD offers no option to confine it. On run 7 its first pass had
-  reached 70% after 21 minutes when the kernel killed it for memory (32.1
-  GB), with a sign-off run beside it. Its time on this design is still
-  open.
-- Hold delay cells: 3,088 at global route in run 12, against the aim of
-  fewer than 3,000, and 61% utilization at global route against the aim of
-  60% after routing. Not yet routed.
-- The clk tree: 341.7 ps mean and 52.1 ps skew at SS after the tree in run
-  12 (estimated), against at most 350 and 50 and the aim of 300 and 30. The
-  skew left comes from the balance step's pad size (about 22 ps a buffer)
-  and the reference slot gates (run 11 record).
+- Hold at FF: -0.5 ps on 2 of 27,935 endpoints in run 13's sign-off run.
+  The repair ECO (36 delay cells) stopped in its whole-die detailed route
+  on DRT-1231 after 65 minutes. Next: destroy the named nets' wires and
+  route again, or widen the global-route hold margin to run 13's measured
+  loss (about 10.5 ps) with room.
+- `record`: a `signoff run --record` on run 13 was started and had not
+  ended at landing.
+- Hold delay cells: 3,088 against the aim of fewer than 3,000, and 60.8%
+  utilization after routing against the aim of 60% (run 13).
+- The clk tree: 326.8 ps mean and 54.6 ps skew at SS on the extracted
+  layout (run 13 sign-off), within 350 ps but over the 50 ps skew limit of
+  the issue's aim, and above the plan's 300 and 30.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.2% at global placement, where the limit is judged; run 7).
-- The view check (`make check-views`) has not yet run on a routed
+- The view check (`make check-views`) on run 13's final database: all 60
+  arcs within 1.0 ps of flat timing, but `img_ready` misses its budget
+  through the slow views by 0.7 ps (flat +21.5 ps). Earlier, before routing:
   database. On a copy of the current global-route database (estimated
   parasitics) the late and early views of both corners passed, every one of
   the 60 compared arcs within 1.0 ps of flat timing. `img_ready` met its
