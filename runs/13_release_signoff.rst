@@ -162,6 +162,7 @@ hold margin to the measured loss of run 13 with a few picoseconds of room.
 =========
 
 The repair ECO's result was not routed to the end, so no signed-off
-database exists. The run with ``--record`` on run 13 was started after the
-target's run and had not ended at landing, so ``runs/signoff.csv`` still
-holds run 6's figures.
+database exists. The run with ``--record`` on run 13 (-j 10, after the target's run)
+wrote its 15 figures to ``runs/signoff.csv`` and gave the same verdict
+without the record check (SIGNOFF FAIL: rtl and electrical on their removed
+pending rows, slack on the two hold ends).

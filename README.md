@@ -17,8 +17,8 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 Not signed off. The last sign-off verdict is run 13's (one `make signoff`
 from a clean checkout of commit 3e31c48, record in `runs/`): SIGNOFF FAIL
 with 25 checks passed, electrical and rtl among them. Hold misses by 0.5 ps
-on two endpoints at FF (func and shift), and `record` fails because
-`runs/signoff.csv` still holds run 6's figures. Setup is met by +19.6 ps.
+on two endpoints at FF (func and shift), and `record` failed against run
+6's figures until a `--record` run on run 13 renewed `runs/signoff.csv`. Setup is met by +19.6 ps.
 The repair ECO mended the two ends but its detailed route stopped on
 DRT-1231, so the swap ECO's database was signed off. The views and the view
 check were changed after 3e31c48 (late and early Liberty views per corner)
@@ -109,8 +109,6 @@ unless a run is named.
   on DRT-1231 after 65 minutes. Next: destroy the named nets' wires and
   route again, or widen the global-route hold margin to run 13's measured
   loss (about 10.5 ps) with room.
-- `record`: a `signoff run --record` on run 13 was started and had not
-  ended at landing.
 - Hold delay cells: 3,088 against the aim of fewer than 3,000, and 60.8%
   utilization after routing against the aim of 60% (run 13).
 - The clk tree: 326.8 ps mean and 54.6 ps skew at SS on the extracted
