@@ -38,15 +38,15 @@ report_corner_summary 6_2_grt_before_repair
 # ----------------------------------------------------------------------------
 
 # Margins for what routing and extraction take away. From global route to
-# the extracted route, run 5 lost 19.5 ps of setup on its worst path and 19
-# ps of hold on scan_in[7]. Run 6 repaired hold to 20 ps and signed off at
-# +2.1 ps, but the margin put 10,323 endpoints into repair for 7,518 delay
-# cells, most of them scan hops between neighbouring flip-flops. Hold is
-# repaired to 10 ps here, and what extraction takes beyond that is left to
-# the ECO stage. Slew and load keep 20% back, as at placement.
+# the extracted route, run 5 lost 19.5 ps of setup on its worst path. Hold
+# is repaired to 13 ps. Run 13 repaired it to 10 ps and lost up to 10.9 ps
+# on the lane sums into u_solve, whose launch clock came out 22 ps earlier
+# after extraction and their capture clock only 14 ps, so two FF ends ended
+# at -0.5 ps. Only 4 of 14,380 FF ends within 25 ps lost more than 11 ps.
+# Slew and load keep 20% back, as at placement.
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_hold_with_delay_cells 10
+repair_hold_with_delay_cells 13
 
 # Legalize the new and resized cells and reroute only their nets
 global_route -start_incremental
