@@ -14,8 +14,11 @@ image-processing ASIC, once for each 256-pixel strip of the scan swath. It
 holds eight ``fakeram_256x64`` SRAMs. Its frozen outline is 215.460 x 143.640
 um (specification, section 5.10). Ports, registers and
 behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
-clocking and budgets in GLANDON-DDB Channel Specification. Figures marked
-"not yet measured" are filled in from the named run once it has been made.
+clocking and budgets in GLANDON-DDB Channel Specification.
+
+The measured figures in sections 4, 7, 8 and 9 come from the routed database of
+run 13 (commit 3e31c48). That database is not signed off, because hold at FF
+misses by 0.5 ps on two endpoints. A figure from another run names that run.
 
 2 Views
 =======
@@ -112,7 +115,7 @@ the block's SDC does. Inputs that reach no register in the func mode, such
 as ``scan_en`` and ``test_mode``, have no arc.
 
 Timing inside the block that involves the SRAMs rests on their typical-only
-view with a 10% derate and is an estimate.
+view with a 10% derate and is an estimate (section 9).
 
 2.3 View check
 --------------
@@ -208,29 +211,56 @@ In shift mode every port has 40% of the 5 ns period outside.
 ========
 
 The two clocks are asynchronous to each other, and the only crossing inside
-the block is the AHB-Lite bridge. The chip balances its own tree against the
-insertion delays of the block, which the Liberty views carry. The clocks and
-their figures are listed below.
+the block is the AHB-Lite bridge. Their pins and periods are listed below.
 
-======= ====== =========== =========== ========================= =====================
-Clock   Pin    func        shift       Insertion delay           Skew
-======= ====== =========== =========== ========================= =====================
-clk     south  0.889 ns    5.0 ns      405.7 ps SS, 231.9 ps FF  89.6 ps SS, 50.1 FF
-hclk    east   2.5 ns      5.0 ns      85.0 ps SS, 49.0 ps FF    9.9 ps SS, 7.0 FF
-======= ====== =========== =========== ========================= =====================
+======= ====== =========== ===========
+Clock   Pin    func        shift
+======= ====== =========== ===========
+clk     north  0.889 ns    5.0 ns
+hclk    east   2.5 ns      5.0 ns
+======= ====== =========== ===========
 
-The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew.
-The figures above are the mean insertion delay and the spread of arrivals at
-the registers, from the final stage of run 4 on the extracted layout
-(``build/flow/reports/6_final.arrivals.rpt``); the ``clk`` tree is not yet
-at its aim.
+The chip balances its own tree against the insertion delays of the block,
+which the Liberty views carry. The insertion delays of run 13 are listed
+below, from the final stage's report on the extracted layout
+(``build/flow/reports/6_final.arrivals.rpt``). Minimum, mean and maximum are
+taken over every sink of the clock, and the skew is the maximum less the
+minimum. The last column is the largest distance of a port register's
+arrival from the mean, from the sign-off clocks check of run 13, over the
+1,047 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
+count from that mean.
+
+======= ====== ====== ======== ======== ======== ======== ==============
+Clock   Corner Sinks  Minimum  Mean     Maximum  Skew     Port registers
+======= ====== ====== ======== ======== ======== ======== ==============
+clk     SS     13,520 300.4 ps 326.8 ps 355.0 ps 54.6 ps  17.2 ps
+clk     FF     13,520 180.6 ps 198.5 ps 220.3 ps 39.7 ps  11.1 ps
+hclk    SS     87     76.6 ps  79.9 ps  91.4 ps  14.8 ps  3.1 ps
+hclk    FF     87     43.1 ps  45.4 ps  52.8 ps  9.7 ps   2.3 ps
+======= ====== ====== ======== ======== ======== ======== ==============
+
+The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew,
+and at most 350 ps and 50 ps at SS (GLANDON-DDB Channel Specification,
+section 6.1). In run 13 its mean at SS is within that bound and its skew
+4.6 ps beyond it.
 
 5 Reset and start-up
 ====================
 
 Both resets are active low and synchronized inside the block for assertion
-and release. Their minimum lengths are given in GLANDON-DDB Channel
-Interface, section 3.4. The channel is started as follows:
+and release. Their minimum low times are listed below, as GLANDON-DDB
+Channel Interface, section 3.4, gives them for the functional mode. They
+cover the synchronizers, the control reset and the fabric-side copy of
+``rst_n``, and a reset must be low for the longer of the times given for it.
+
+========== ==================================== ==============
+Reset      Minimum low time                     In func mode
+========== ==================================== ==============
+rst_n      16 ``clk`` and 4 ``hclk`` periods    15.0 ns
+hresetn    4 ``hclk`` periods                   10.0 ns
+========== ==================================== ==============
+
+The channel is started as follows:
 
 1. Hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths, then
    release them.
@@ -270,44 +300,110 @@ The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift
 mode holds ``scan_en`` and ``test_mode`` high, holds ``rst_n`` released
 (high), and runs both clocks at 200 MHz. With ``test_mode`` high, ``rst_n``
 reaches the gates of ``img_ready``, ``ref_ready`` and ``rec_valid`` without a
-register, so the shift constraints time no path from ``rst_n``; the tester
+register, so the shift constraints time no path from ``rst_n``. The tester
 must not pulse it while it shifts.
 ``test_mode`` selects the raw reset inputs in place of the synchronized ones,
 and ``scan_en`` drives the test enable of every clock gate. A chain that holds
-flip-flops of both clocks has a lockup latch at the join. The length and
-inversion of each chain are given by the scan stage's report: in run 4,
-eight chains of 1,694 to 1,696 flip-flops with two lockup latches; each
-scan flip-flop passes its data on inverted from QN, so a chain of odd length
-inverts. Each chain was shifted end to end on the final netlist by
-``make scan-shift``.
+flip-flops of both clocks has a lockup latch at the join. Each scan flip-flop
+passes its data on inverted from QN, so a chain of odd length inverts.
+
+The chains of run 13 hold 13,605 flip-flops and two lockup latches. They are
+listed below with the length and inversion that ``make scan-shift`` found
+when it shifted each chain end to end on the final netlist. All eight
+passed, and the lengths equal those of the clock-tree stage's scan report
+(``build/flow/reports/6_1_cts.scan.rpt``), written after the chains were
+reordered along the clock tree.
+
+====== ========== ========
+Chain  Flip-flops Inverted
+====== ========== ========
+0      1,703      yes
+1      1,701      yes
+2      1,699      yes
+3      1,698      no
+4      1,702      no
+5      1,699      yes
+6      1,705      yes
+7      1,698      no
+====== ========== ========
+
+The longest chain sets a full load at 1,705 shift cycles.
 
 8 Power and IR drop
 ===================
 
-The drop analysis assumes 2.5 mW for each SRAM, 20 mW for the eight, added to
-each instance. This value is an assumption of the specification, not a figure
-of the SRAM's view. The rest of the power comes from the workload run on the
-final netlist.
+The power figure is that of the sign-off power check on the final netlist of
+run 13, at the typical corner (0.7 V) with extracted parasitics. Its
+activity comes from the testbench run ``test=workload`` (GLANDON-DDB Channel
+Specification, section 8), simulated on that netlist in the func mode with
+``clk`` at 0.89 ns and ``hclk`` at 2.5 ns. The run lasts 8,216 ns (9,231
+``clk`` cycles) and carries four frames of eight rows across the strip,
+4,096 camera beats and 8,192 reference beats. 287 pixels are flagged and
+leave as records, and in the steady state the channel takes one reference
+beat a cycle. The simulation has no cell delays, so glitch power is left
+out.
 
-The block's static drop is held to 3% per rail with the grid fed at bump sites
-on its M9 straps on a 50 um pitch. A chip that feeds the block more sparsely
-sees a larger drop. The chip's own drop up to the bumps adds to the block's,
-so the chip must budget the block's figure below within its own limit. The
-power and drop figures are listed below.
+The SRAMs account for 45.5 mW. Of this, 25.5 mW is the power of their
+typical Liberty view at the workload's activity, and 20 mW is the 2.5 mW for
+each SRAM that the specification assumes, which the sign-off adds to each
+instance. The figures of run 13 are listed below, with each group as the
+power check reports it.
 
-===================== ==================== ======================================
-Figure                Value                Source
-===================== ==================== ======================================
-Power, workload       104.11 mW            signoff power check, ``power_mw``, run 4
-SRAM power            2.5 mW each          assumption
-Static drop, VDD      1.77% (12.4 mV)      signoff ir check, run 4
-Static drop, VSS      2.55% (17.9 mV)      signoff ir check, run 4
-===================== ==================== ======================================
+========================== ==================== ==============================
+Figure                     Value                Source
+========================== ==================== ==============================
+Power, workload            104.1 mW             signoff power check, run 13
+Clock network              13.5 mW              signoff power check, run 13
+Sequential cells           19.0 mW              signoff power check, run 13
+Combinational cells        26.1 mW              signoff power check, run 13
+SRAMs, Liberty view        25.5 mW              signoff power check, run 13
+SRAMs, assumed             2.5 mW each, 20 mW   specification
+Leakage, included above    1.2 mW               signoff power check, run 13
+Energy of the workload     855.3 nJ             signoff power check, run 13
+Static drop, VDD           1.70% (11.9 mV)      signoff ir check, run 13
+Static drop, VSS           2.50% (17.5 mV)      signoff ir check, run 13
+========================== ==================== ==============================
 
-Each bump site is taken as a 16 um pad on the one M9 strap of its rail
-beneath it, fed at five points 4 um apart along the pad. Fed at a single
-point a bump, the same layout dropped 3.78% on VDD (at the east edge, 42 um
-beyond the last VDD column) and 5.81% on VSS (at the south edge, 34 um below
-the first VSS row), run 4. A chip whose bumps touch the straps over less
-than 16 um, or whose bump array leaves the block's east and south edges
-further from a bump, must budget the larger figures.
+The block's static drop is held to the specification's 3% per rail at that
+power, with ideal supplies at the feed points. Each rail is fed at bump sites
+on its M9 straps on a 50 um pitch, 12 sites for VDD and 13 for VSS. Each site
+is taken as a 16 um pad on the one M9 strap of its rail beneath it, fed at
+five points 4 um apart along the pad. In run 13 the worst drop lies at (68.1,
+141.2) um on VDD, north of the last row of VDD sites, and at (107.6, 5.4) um
+on VSS, at the south edge below the first row of VSS sites. A chip that feeds
+the block more sparsely sees a larger drop. The chip's own drop up to the
+bumps adds to the block's, so the chip must budget the block's figure within
+its own limit.
+
+Run 13 was not analysed with a single feed point a site. With one feed point a
+site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD, at the east edge 42
+um beyond the last VDD column, and 5.81% (40.7 mV) on VSS, at the south edge
+34 um below the first VSS row (signoff ir check, run 4, at 104.11 mW). A chip
+whose bumps touch the straps over less than 16 um, or whose bump array leaves
+the block's east and south edges further from a bump, must budget figures of
+that size.
+
+9 Estimates
+===========
+
+The kit's SRAM ``fakeram_256x64`` has only a typical Liberty view. The flow
+and the sign-off read that view at SS and FF alike, and the SDC derates the
+SRAM's own delays by 10% each way (0.90 early, 1.10 late) in place of slow and
+fast views. The figures that rest on the view or on the assumed SRAM power are
+estimates, and they are listed below.
+
+=============================== ==================== =====================
+Figure                          Run 13               Rests on
+=============================== ==================== =====================
+Setup slack at SRAM inputs, SS  +238.8 ps            typical setup time
+Hold slack at SRAM inputs, FF   +10.0 ps             typical hold time
+SRAM power at the workload      25.5 mW              typical Liberty power
+SRAM power, assumed             2.5 mW each, 20 mW   the specification
+Power, workload                 104.1 mW             both SRAM rows above
+Static drop, VDD and VSS        1.70%, 2.50%         both SRAM rows above
+=============================== ==================== =====================
+
+The slacks at the SRAM inputs are the worst over their 592 pins in the
+sign-off slack check of run 13. The read paths from the SRAMs to their
+capture registers rest on the view's derated clock-to-output in the same
+way, and the single-point drops of run 4 on the SRAM power of that run.
