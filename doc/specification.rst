@@ -329,7 +329,7 @@ use them.
 ========= ========================================= ============ =================
 Name      Kind                                      func         shift
 ========= ========================================= ============ =================
-clk       compute clock, west-middle pin            0.889 ns     5.0 ns
+clk       compute clock, north pin                  0.889 ns     5.0 ns
 hclk      fabric clock, east pin, asynchronous      2.5 ns       5.0 ns
 rst_n     compute reset, active low                 synchronized bypassed by test_mode
 hresetn   fabric reset, active low                  synchronized bypassed by test_mode
