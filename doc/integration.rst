@@ -16,9 +16,9 @@ um (specification, section 5.10). Ports, registers and
 behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification.
 
-The measured figures in sections 4, 7, 8 and 9 come from the routed database of
-run 13 (commit 3e31c48). That database is not signed off, because hold at FF
-misses by 0.5 ps on two endpoints. A figure from another run names that run.
+The measured figures in sections 4, 7, 8 and 9 come from run 14, one
+``make signoff`` from a clean checkout of commit b4a087f, whose sign-off run
+is described in its run record. A figure from another run names that run.
 
 2 Views
 =======
@@ -221,28 +221,28 @@ hclk    east   2.5 ns      5.0 ns
 ======= ====== =========== ===========
 
 The chip balances its own tree against the insertion delays of the block,
-which the Liberty views carry. The insertion delays of run 13 are listed
+which the Liberty views carry. The insertion delays of run 14 are listed
 below, from the final stage's report on the extracted layout
 (``build/flow/reports/6_final.arrivals.rpt``). Minimum, mean and maximum are
 taken over every sink of the clock, and the skew is the maximum less the
 minimum. The last column is the largest distance of a port register's
-arrival from the mean, from the sign-off clocks check of run 13, over the
+arrival from the mean, from the sign-off clocks check of run 14, over the
 1,047 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
 count from that mean.
 
 ======= ====== ====== ======== ======== ======== ======== ==============
 Clock   Corner Sinks  Minimum  Mean     Maximum  Skew     Port registers
 ======= ====== ====== ======== ======== ======== ======== ==============
-clk     SS     13,520 300.4 ps 326.8 ps 355.0 ps 54.6 ps  17.2 ps
-clk     FF     13,520 180.6 ps 198.5 ps 220.3 ps 39.7 ps  11.1 ps
-hclk    SS     87     76.6 ps  79.9 ps  91.4 ps  14.8 ps  3.1 ps
-hclk    FF     87     43.1 ps  45.4 ps  52.8 ps  9.7 ps   2.3 ps
+clk     SS     13,520 301.2 ps 327.8 ps 356.5 ps 55.3 ps  17.2 ps
+clk     FF     13,520 181.2 ps 199.1 ps 220.7 ps 39.6 ps  11.1 ps
+hclk    SS     87     76.7 ps  80.0 ps  91.1 ps  14.4 ps  3.1 ps
+hclk    FF     87     43.2 ps  45.5 ps  52.4 ps  9.3 ps   2.3 ps
 ======= ====== ====== ======== ======== ======== ======== ==============
 
 The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew,
 and at most 350 ps and 50 ps at SS (GLANDON-DDB Channel Specification,
-section 6.1). In run 13 its mean at SS is within that bound and its skew
-4.6 ps beyond it.
+section 6.1). In run 14 its mean at SS is within that bound and its skew
+5.3 ps beyond it.
 
 5 Reset and start-up
 ====================
@@ -307,7 +307,7 @@ and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. Each scan flip-flop
 passes its data on inverted from QN, so a chain of odd length inverts.
 
-The chains of run 13 hold 13,605 flip-flops and two lockup latches. They are
+The chains of run 14 hold 13,605 flip-flops and two lockup latches. They are
 listed below with the length and inversion that ``make scan-shift`` found
 when it shifted each chain end to end on the final netlist. All eight
 passed, and the lengths equal those of the clock-tree stage's scan report
@@ -333,7 +333,7 @@ The longest chain sets a full load at 1,705 shift cycles.
 ===================
 
 The power figure is that of the sign-off power check on the final netlist of
-run 13, at the typical corner (0.7 V) with extracted parasitics. Its
+run 14, at the typical corner (0.7 V) with extracted parasitics. Its
 activity comes from the testbench run ``test=workload`` (GLANDON-DDB Channel
 Specification, section 8), simulated on that netlist in the func mode with
 ``clk`` at 0.89 ns and ``hclk`` at 2.5 ns. The run lasts 8,216 ns (9,231
@@ -346,36 +346,36 @@ out.
 The SRAMs account for 45.5 mW. Of this, 25.5 mW is the power of their
 typical Liberty view at the workload's activity, and 20 mW is the 2.5 mW for
 each SRAM that the specification assumes, which the sign-off adds to each
-instance. The figures of run 13 are listed below, with each group as the
+instance. The figures of run 14 are listed below, with each group as the
 power check reports it.
 
 ========================== ==================== ==============================
 Figure                     Value                Source
 ========================== ==================== ==============================
-Power, workload            104.1 mW             signoff power check, run 13
-Clock network              13.5 mW              signoff power check, run 13
-Sequential cells           19.0 mW              signoff power check, run 13
-Combinational cells        26.1 mW              signoff power check, run 13
-SRAMs, Liberty view        25.5 mW              signoff power check, run 13
+Power, workload            104.2 mW             signoff power check, run 14
+Clock network              13.5 mW              signoff power check, run 14
+Sequential cells           19.0 mW              signoff power check, run 14
+Combinational cells        26.3 mW              signoff power check, run 14
+SRAMs, Liberty view        25.5 mW              signoff power check, run 14
 SRAMs, assumed             2.5 mW each, 20 mW   specification
-Leakage, included above    1.2 mW               signoff power check, run 13
-Energy of the workload     855.3 nJ             signoff power check, run 13
-Static drop, VDD           1.70% (11.9 mV)      signoff ir check, run 13
-Static drop, VSS           2.50% (17.5 mV)      signoff ir check, run 13
+Leakage, included above    1.2 mW               signoff power check, run 14
+Energy of the workload     856.4 nJ             signoff power check, run 14
+Static drop, VDD           1.70% (11.9 mV)      signoff ir check, run 14
+Static drop, VSS           2.50% (17.5 mV)      signoff ir check, run 14
 ========================== ==================== ==============================
 
 The block's static drop is held to the specification's 3% per rail at that
 power, with ideal supplies at the feed points. Each rail is fed at bump sites
 on its M9 straps on a 50 um pitch, 12 sites for VDD and 13 for VSS. Each site
 is taken as a 16 um pad on the one M9 strap of its rail beneath it, fed at
-five points 4 um apart along the pad. In run 13 the worst drop lies at (68.1,
+five points 4 um apart along the pad. In run 14 the worst drop lies at (68.1,
 141.2) um on VDD, north of the last row of VDD sites, and at (107.6, 5.4) um
 on VSS, at the south edge below the first row of VSS sites. A chip that feeds
 the block more sparsely sees a larger drop. The chip's own drop up to the
 bumps adds to the block's, so the chip must budget the block's figure within
 its own limit.
 
-Run 13 was not analysed with a single feed point a site. With one feed point a
+Runs 13 and 14 were not analysed with a single feed point a site. With one feed point a
 site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD, at the east edge 42
 um beyond the last VDD column, and 5.81% (40.7 mV) on VSS, at the south edge
 34 um below the first VSS row (signoff ir check, run 4, at 104.11 mW). A chip

@@ -15,7 +15,7 @@ flow's own report of the stage reached. Placement-stage figures use ideal
 clocks and placement parasitics, so hold is not yet judged there. Area is
 ``report_design_area`` (standard cells and SRAMs) at the stage reached.
 From run 4 on, slack and hold are the sign-off run's worst over its corners
-(hold at SS), and DRC is the router's count after detailed routing. Runs 7 to 12
+(hold at SS up to run 6, the worst corner from run 13 on), and DRC is the router's count after detailed routing. Runs 7 to 12
 have no sign-off verdict, so their figures are the flow's own (run 7: its
 extraction after detailed route, hold at FF).
 
@@ -34,6 +34,7 @@ extraction after detailed route, hold at FF).
 11 2026-12-24   3965728 clock tree      +6.5      0         0      n/a      n/a 18,245 (62%)
 12 2026-12-24   3d5844e global route    0.0       0         0      0        n/a 17,894 (61%)
 13 2026-12-24   3e31c48 GDS, sign-off   +19.6     0         -0.5   0        0   17,785 (61%)
+14 2026-12-24   b4a087f GDS, sign-off   +22.6     0         +3.6   0        0   17,901 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -53,3 +54,4 @@ extraction after detailed route, hold at FF).
 * Run 11: ``11_clock_balance.rst``
 * Run 12: ``12_closure_flow_grt.rst``
 * Run 13: ``13_release_signoff.rst``, with ``13_accumulator_loops.rst``
+* Run 14: ``14_closing_signoff.rst``, with ``14_accumulator_loops.rst``

@@ -14,147 +14,122 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
 ## Status
 
-Not signed off. The last sign-off verdict is run 13's (one `make signoff`
-from a clean checkout of commit 3e31c48, record in `runs/`): SIGNOFF FAIL
-with 25 checks passed, electrical and rtl among them. Hold misses by 0.5 ps
-on two endpoints at FF (func and shift), and `record` failed against run
-6's figures until a `--record` run on run 13 renewed `runs/signoff.csv`. Setup is met by +19.6 ps.
-The repair ECO mended the two ends but its detailed route stopped on
-DRT-1231, so the swap ECO's database was signed off. The views and the view
-check were changed after 3e31c48 (late and early Liberty views per corner)
-and ran on a copy of run 13's final database. Figures come from run 13
-unless a run is named.
+Signed off. Run 14, one `make signoff NUM_CORES=8 ROUTE_CORES=12` from a
+clean checkout of commit b4a087f (moved to ca5e04b during detailed routing,
+which only removes the slack row from `signoff/pending`), ended in SIGNOFF
+PASS at `ddb_channel` with 29 checks passed and 5 not applicable, in both
+modes at every corner, and every own check passed. Release 1.0 is that
+commit's build; the `--release` and `--record` runs are reported under Open
+until they end. Figures come from run 14 unless a run is named.
 
-![Final layout, run 13](runs/img/13_final_layout.png)
+![Final layout, run 14](runs/img/14_final_layout.png)
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Every figure below is run 14's: one `make signoff NUM_CORES=8
+ROUTE_CORES=12` from a clean checkout of b4a087f, judged at ca5e04b (which
+changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
+
+| Target | Specification | Measured, run 14 | Source |
 |---|---|---|---|
-| Throughput | 1000 pixels per kcycle | 1000 | bench `test=workload`, signoff bench check, run 6 |
-| Results bit-exact against the model | every record | 16 of 16 bench items pass | signoff bench check, run 6 |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +10.6 ps, routed and extracted | run 6, signoff slack check |
-| Fabric clock | 2.5 ns | no failing path | run 6, signoff slack check |
-| Hold at every corner | >= 0 | +2.1 ps worst | run 6, signoff slack check |
-| Clock insertion and skew | about 300 ps and 30 ps, at most 350 and 50 at SS | clk 415.0 ps mean, 120.0 ps skew at SS, routed (run 6); 341.7 ps and 52.1 ps after the tree, estimated (run 12) | runs 6 and 12 |
-| Accumulator-loop slack per lane | reported | worst +58.8 ps (lane 0 sum1), extracted | run 6, `make accumulator-slack` |
-| SLVT share | at most 25% | 11.7% of 92,320 cells | run 6, `make slvt-share` |
-| Outline | 3:2, long edges north and south, frozen | 215.460 x 143.640 um, an input of the floorplan | runs 6 and 12 |
-| Starting utilization | 53% | 52.93% | run 6 |
-| Region density | at most 55% at the start | 51.2% worst at global placement, 55.8% in the corridor after repair | run 7 |
-| Cells | 53,000 planned, 106,000 ceiling | 73,478 at synthesis, 92,320 routed (fillers excluded) | run 6 |
-| Static IR drop | at most 3% per rail | VDD 1.73%, VSS 2.56%, each bump fed along its 16 um pad | run 6, signoff ir check |
-| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only | run 6 |
+| Throughput | 1000 pixels per kcycle | 1000 | signoff bench check, `test=workload` |
+| Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +22.6 ps, routed and extracted | signoff slack check |
+| Setup at TT and FF | >= 0 | +121.5 ps, +178.1 ps | signoff slack check |
+| Hold at every corner, both modes | >= 0 | +3.6 ps worst (FF; +7.9 at TT, +14.9 at SS) | signoff slack check |
+| Fabric clock | 2.5 ns | no failing path | signoff slack check |
+| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 327.8 ps mean, 55.3 (over the 50 ps ceiling) ps skew | signoff clocks check and `6_final.arrivals.rpt` |
+| Port registers from the mean arrival | within 30 ps | 17.0 ps | signoff clocks check |
+| Clock slew | at most 60 ps | 47.0 ps | signoff clocks check |
+| Slew and load at every corner | 320 ps, library load | 0 misses | signoff electrical check |
+| Accumulator-loop slack per lane | reported | worst +52.0 ps (lane 3 sum1), table `runs/14_accumulator_loops.rst` | `make accumulator-slack` |
+| SLVT share | at most 25% | 11.5% of 80,258 cells | `make slvt-share` |
+| Outline | 3:2, long edges north and south, frozen | 215.460 x 143.640 um | signoff goals check |
+| Utilization after routing | at most 60% (aim) | 61.2% (12,283 um2 cells and 5,618 um2 SRAMs) | signoff placement check |
+| Cells | 53,000 planned, 106,000 ceiling | 73,490 at synthesis, 80,258 placed (fillers excluded) | signoff size and placement checks |
+| Hold delay cells | fewer than 3,000 (aim) | 4,228 (1,827 at the clock tree, 2,401 at global route) | flow logs |
+| Static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.50% (17.5 mV), each bump fed along its 16 um pad | signoff ir check |
+| Power, workload | reported | 104.2 mW | signoff power check |
+| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only, 0 DRC violations | signoff routing and drc checks |
 | Coverage | 90% lines and branches | 100% lines, 98.9% branches | signoff coverage check |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 18 and 106) | signoff mutants check, run 6 |
+| Mutants | 85% of all, 70% of control | 96.7% and 95.0% (survivors 18 and 105) | signoff mutants check |
+| Scan | eight chains, shift through each | 8 of 8 chains shifted (1,698 to 1,705 flip-flops) | `make scan-shift` |
+| Reset | no unknown control output after reset | 0 unknown control samples | `make reset-xcheck` |
 
 ## Closed
 
 - Specification, interface, design review table and integration notes in
-  `doc/`.
+  `doc/`. The integration notes give the views and how to build them, the
+  clock insertion delays and skew, port budgets, reset lengths, scan chains,
+  power, IR drop and the figures that rest on the typical-only SRAM view.
 - Bit-exact Python model (`model/`) and the generated bench cases
   (`tests/cases/`, generated by `model/gen_cases.py`).
 - Full RTL at LANES = 4 (`rtl/`), frozen at 3b33bbc with the changes listed
   in specification section 5.10, and the self-checking top-level bench
-  (`tb/`), with coverage and mutants over their bars; CI runs coverage.
+  (`tb/`), with coverage and mutants over their bars.
 - Constraints for the func and shift modes (`constraints/`).
-- Flow from synthesis to GDS (`flow/`, `Makefile`): scan in eight chains with
-  lockup latches, clock tree with the SRAM clocks hung on the register tree,
-  repair at both corners, global route without overflow, detailed route with
-  0 violations, an ECO stage that swaps LVT and SLVT flavours without
-  rerouting, fill, GDS and hand-off views.
-- One `make signoff` from a clean checkout (run 6, commit 6139955), ECO
-  stage included, through the whole sign-off run in both modes at every
-  corner.
-- `runs/signoff.csv` holds run 6's recorded run (`signoff run --record` on
-  run 6's results, beside the target's own sign-off run).
-- Setup and hold at every corner in both modes (run 6: +10.6 ps and +2.1
-  ps). The slice-field selection's copies removed run 5's setup misses, and
-  the ECO's 33 SLVT swaps the last ones after routing.
-- Sign-off checks passed in run 6: lock, placement, size, design, grid,
-  structure, equiv, parasitics, corners, lvs, crossings, macros, coverage,
-  power, bench, ir, routing, exceptions, constrained, clocks, sdc, gatesim,
-  drc (66 of the die's 330 windows, as the tool samples them), mutants and
-  goals. frozen, antenna (the kit has no antenna rules), rebuilt, levels and
-  faults had nothing to judge. slack passed every item, and failed only on
-  its stale pending row, which is now removed.
-- Own checks on the final netlist of run 6: scan shift through all eight
-  chains, four-state reset run (0 unknown control samples), SLVT share,
-  accumulator-loop report. Each of them, and the floorplan check, is seen to
-  fail in CI on a small bad input in `tests/`: a broken chain, an unreset
-  control register, an SLVT share over 25%, and a missing and an open
-  accumulator loop.
-- Closure changes judged at global route in run 12 (commit 3d5844e): the
-  frozen outline as the floorplan's input, a tie cell for each constant
-  load, register arrays kept as flip-flops, the 19 idle flip-flops removed,
-  regional clock gates with kept stall copies (reviewed with concrete cases,
-  findings C1 to C3 in `doc/design_review.rst`), the clk pin on the north
-  edge with a BUFx12 beside it, scan chains re-stitched along the clock tree
-  and gated branches balanced after it.
-- An ECO mode that adds buffers and reroutes only the changed nets
-  (`ECO_MODE=repair`, or `"repair swap"`), which fails on routing
-  violations or misses left.
-- The accumulator-loop table (`make accumulator-slack`), a late and an
-  early Liberty view and a SPEF for each corner, and the view check (`make
-  check-views`), each seen to fail on a bad input in `tests/`. The Liberty
-  views carry the block's OCV derates and both the latest and the earliest
-  clock-to-output arcs (integration notes, section 2).
-- CI stops the flow after global placement and scan stitching (32.5
-  minutes, against about 55).
+- Flow from synthesis to GDS (`flow/`, `Makefile`) inside the frozen
+  outline: scan in eight chains with lockup latches, re-stitched along the
+  clock tree, regional clock gates, the clk pin on the north edge, repair at
+  both corners, global route without overflow, detailed route with 0
+  violations, the ECO stage, fill, GDS and hand-off views.
+- SIGNOFF PASS at `ddb_channel` from one `make signoff` of a clean checkout (run 14, record `runs/14_closing_signoff.rst`): setup, hold, slew and load met in both modes at every corner, rtl and equiv proofs, bench, gate-level simulation, coverage, mutants, LVS trace, DRC, IR drop and power. The last hold misses of run 13 were closed at their cause, the clock-tree estimate at global route, with a repair margin of 13 ps set from the loss measured in run 13.
+- The own checks of run 14: scan shift through all eight chains, four-state
+  reset run, SLVT share, the accumulator-loop report and the floorplan
+  check. Each own check is seen to fail in CI on a small bad input in
+  `tests/` (a broken chain, an unreset control register, an SLVT share over
+  25%, a missing and an open accumulator loop, a LEF of the wrong size or with a moved pin, an early view holding late arcs).
+- Hand-off views (`make views`): GDS, LEF abstract, a late and an early
+  Liberty view at SS and at FF, netlist, SPEF per corner and the SDC of both
+  modes. None is committed.
 
 ## Open
 
-- Hold at FF: -0.5 ps on 2 of 27,935 endpoints in run 13's sign-off run.
-  The repair ECO (36 delay cells) stopped in its whole-die detailed route
-  on DRT-1231 after 65 minutes. Next: destroy the named nets' wires and
-  route again, or widen the global-route hold margin to run 13's measured
-  loss (about 10.5 ps) with room.
-- Hold delay cells: 3,088 against the aim of fewer than 3,000, and 60.8%
-  utilization after routing against the aim of 60% (run 13).
-- The clk tree: 326.8 ps mean and 54.6 ps skew at SS on the extracted
-  layout (run 13 sign-off), within 350 ps but over the 50 ps skew limit of
-  the issue's aim, and above the plan's 300 and 30.
+- `signoff run --release` and `--record` on run 14: started beside the
+  target's sign-off run, not ended when this was written (see the run
+  record). `runs/signoff.csv` still holds run 13's figures, against which
+  run 14's record check passed.
+- clk skew at SS is 55.3 ps against the specification's ceiling of 50 ps
+  (mean 327.8 ps within its 350 ps), and above the plan's aim of 30 ps.
+- Hold delay cells: 4,228 against the aim of fewer than 3,000, and 61.2%
+  utilization after routing against the aim of 60%. The 13 ps margin at
+  global route added 1,140 cells over run 13. A trial at global route on
+  run 13's placement with the clock-tree stage's hold repair dropped and
+  one repair at 13 ps after global route needed 3,403 cells in all (record
+  of run 14, section 2); it has not been routed.
 - The corridor reaches 55.8% density after timing repair at placement
-  (51.2% at global placement, where the limit is judged; run 7).
-- The view check (`make check-views`) on run 13's final database: all 60
-  arcs within 1.0 ps of flat timing, but `img_ready` misses its budget
-  through the slow views by 0.7 ps (flat +21.5 ps). Earlier, before routing:
-  database. On a copy of the current global-route database (estimated
-  parasitics) the late and early views of both corners passed, every one of
-  the 60 compared arcs within 1.0 ps of flat timing. `img_ready` met its
-  budget through the slow views by 3.0 ps, against 26.8 ps in flat timing,
-  because the view check counts the budget from the mean clock arrival and
-  the SDC from its reference register's arrival.
+  (51.3% at global placement, where the limit is judged; run 14).
+- The view check passes on run 14, but `img_ready` meets its budget through
+  the slow views by only 0.8 ps (flat +22.6 ps), because the views carry
+  the late derate on the clock path and the flat SDC gets the common-path
+  credit to its reference register.
+- The repair ECO (`ECO_MODE=repair`) has not completed at full size: in
+  run 13 its whole-die detailed route stopped on DRT-1231 on an untouched
+  net. Run 14 did not need it.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA, so the flow's own timing leaves the gated
-  registers' shift paths untimed; sign-off times them. After the re-stitch
-  the shift-mode reference register for port budgets moved, and 92
-  `thru_in` hold ends missed by up to 12.6 ps at FF in a test on run 7's
-  tree (estimated), which the flow does not repair.
-- Two mutants survive that no port can show. Mutant 18 drops the reset term
-  of a lane's control clock-gate enable (`~stall | reset`). The lane's
-  control registers then miss the first edge of a control reset only when
-  its stall copy is high, and are cleared at the next edge, because the
-  stall copy is itself reset. A control reset lasts at least 16 clk cycles,
-  and the datapath registers loaded in that one cycle are overwritten before
-  any output uses them. Mutant 106 lets the bridge's write-data age wrap
-  from 3 to 0 while a launch waits, which takes HWDATA again and adds four
-  wait states. A launch waits at age 3 only while the previous acknowledge
-  is still high, which does not happen at the specified clocks, and a master
-  holds HWDATA through wait states anyway. A probe in a copy of the RTL saw
-  neither condition in the twelve bench runs. A bench assertion on the
-  internal signals was tried and cannot stand: the design check refuses a
-  bench that reaches inside the design (`bench/inside`), and the mutants
-  check simulates a flattened netlist without the lane and bridge
-  hierarchy.
-- CI takes 32.5 minutes against the aim of 20 (one `make ci` on three
-  threads, CI time record in `runs/`). Its floor is the flow to global placement: synthesis, and the
-  two virtual timing repairs of the timing-driven global placement (950 s
-  of its 1,268 s at three threads).
+  registers' shift paths untimed; sign-off times them and passed.
+- Two mutants survive that no port can show (18 and 105 in the sign-off's
+  numbering). Mutant 18 drops the reset term of a lane's control clock-gate
+  enable (`~stall | reset`). The lane's control registers then miss the
+  first edge of a control reset only when its stall copy is high, and are
+  cleared at the next edge, because the stall copy is itself reset. A
+  control reset lasts at least 16 clk cycles, and the datapath registers
+  loaded in that one cycle are overwritten before any output uses them.
+  Mutant 105 lets the bridge's write-data age wrap from 3 to 0 while a
+  launch waits, which takes HWDATA again and adds four wait states. A
+  launch waits at age 3 only while the previous acknowledge is still high,
+  which does not happen at the specified clocks, and a master holds HWDATA
+  through wait states anyway. A bench assertion on the internal signals
+  cannot stand: the design check refuses a bench that reaches inside the
+  design (`bench/inside`), and the mutants check simulates a flattened
+  netlist without the lane and bridge hierarchy.
+- CI took 1,524 s at the last landing against the aim of 20 minutes. Its
+  floor is the flow to global placement (CI time record in `runs/`).
 - Static IR drop depends on how the bumps land: within 3% with each bump
-  fed along its 16 um pad, over it when fed at one point a bump (run 5:
-  VDD 3.78% at the east edge and VSS 5.81% at the south edge). The
-  integration notes give both figures.
+  fed along its 16 um pad, over it when fed at one point a bump (run 4:
+  VDD 3.78%, VSS 5.81%). The integration notes give both figures.
+
 
 ## Use
 
