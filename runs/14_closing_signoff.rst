@@ -181,9 +181,14 @@ The final layout (supply nets hidden, from the flow's
 =================
 
 ``signoff run --record`` and ``signoff run --release`` were started beside
-the target's sign-off run, each in a clone of ca5e04b whose build folder is
-run 14's, because a run with both flags is refused (SIGNOFF ERROR: CI and
-releases compare figures with the record). Their outcome is given in the
-README. The hold-cell aim (under 3,000), the utilization aim (60%) and the
+the target's sign-off run at 19:22 UTC, each at -j 4 in a clone of ca5e04b
+whose build folder is run 14's, because a run with both flags is refused
+(SIGNOFF ERROR: CI and releases compare figures with the record). The
+record run wrote run 14's 15 figures to ``runs/signoff.csv`` (committed),
+the same values as the target's run, and ended in SIGNOFF FAIL with 27
+passed: its routing check's openroad was killed by the kernel for memory
+with three sign-off runs on the machine (``error rules: openroad exited
+with -9``; the kernel log shows an out-of-memory kill of an openroad of
+9.8 GB). The target's routing check passed on the same build. The hold-cell aim (under 3,000), the utilization aim (60%) and the
 clk skew (55.3 ps against 50 ps) are still missed, and are listed in the
 README.

@@ -85,10 +85,12 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
 
 ## Open
 
-- `signoff run --release` and `--record` on run 14: started beside the
-  target's sign-off run, not ended when this was written (see the run
-  record). `runs/signoff.csv` still holds run 13's figures, against which
-  run 14's record check passed.
+- `signoff run --record` on run 14 (beside the target's run and the release
+  run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
+  the target's run, but ended in SIGNOFF FAIL: its routing check's
+  openroad was killed by the kernel for memory (signal 9, three sign-off
+  runs side by side), where the target's routing check passed. The
+  `--release` run is reported in the run record.
 - clk skew at SS is 55.3 ps against the specification's ceiling of 50 ps
   (mean 327.8 ps within its 350 ps), and above the plan's aim of 30 ps.
 - Hold delay cells: 4,228 against the aim of fewer than 3,000, and 61.2%
