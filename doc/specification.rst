@@ -851,7 +851,8 @@ Release 1.0 of the channel is the build of run 14: one ``make signoff`` from
 a clean checkout of commit b4a087f, judged with the pending list of commit
 ca5e04b, which differs from it only in that list. Its sign-off run gave
 SIGNOFF PASS at ``ddb_channel`` in both modes at every corner, and every
-own check passed. The figures of the release and the aims that it still
+own check passed, and ``signoff run --release`` on the same build also
+gave SIGNOFF PASS. The figures of the release and the aims that it still
 misses (clk skew 55.3 ps at SS against 50 ps, 4,228 hold delay cells against
 3,000, 61.2% utilization against 60%) are given in the README and the run
 record.

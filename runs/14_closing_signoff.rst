@@ -189,6 +189,11 @@ the same values as the target's run, and ended in SIGNOFF FAIL with 27
 passed: its routing check's openroad was killed by the kernel for memory
 with three sign-off runs on the machine (``error rules: openroad exited
 with -9``; the kernel log shows an out-of-memory kill of an openroad of
-9.8 GB). The target's routing check passed on the same build. The hold-cell aim (under 3,000), the utilization aim (60%) and the
+9.8 GB). The target's routing check passed on the same build. The release run
+ended at 20:40 UTC in SIGNOFF PASS with the release bars applied (29
+passed, 5 not applicable, ``release`` true in its report), after comparing
+the build with run 13's recorded figures.
+
+The hold-cell aim (under 3,000), the utilization aim (60%) and the
 clk skew (55.3 ps against 50 ps) are still missed, and are listed in the
 README.

@@ -19,8 +19,8 @@ clean checkout of commit b4a087f (moved to ca5e04b during detailed routing,
 which only removes the slack row from `signoff/pending`), ended in SIGNOFF
 PASS at `ddb_channel` with 29 checks passed and 5 not applicable, in both
 modes at every corner, and every own check passed. Release 1.0 is that
-commit's build; the `--release` and `--record` runs are reported under Open
-until they end. Figures come from run 14 unless a run is named.
+build: `signoff run signoff/ddb_channel.toml --release` on it, from a clean
+clone of ca5e04b, also gave SIGNOFF PASS (29 passed, 5 not applicable). Figures come from run 14 unless a run is named.
 
 ![Final layout, run 14](runs/img/14_final_layout.png)
 
@@ -89,8 +89,7 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
   the target's run, but ended in SIGNOFF FAIL: its routing check's
   openroad was killed by the kernel for memory (signal 9, three sign-off
-  runs side by side), where the target's routing check passed. The
-  `--release` run is reported in the run record.
+  runs side by side), where the target's routing check passed.
 - clk skew at SS is 55.3 ps against the specification's ceiling of 50 ps
   (mean 327.8 ps within its 350 ps), and above the plan's aim of 30 ps.
 - Hold delay cells: 4,228 against the aim of fewer than 3,000, and 61.2%
