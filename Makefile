@@ -145,7 +145,7 @@ clean-flow:
 # ============================================================================
 
 .PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack \
-  scan-shift reset-xcheck slvt-share check-views
+  scan-shift reset-xcheck slvt-share check-views check-pins
 
 cts:   $(BUILD)/6_1_cts.odb
 grt:   $(BUILD)/6_2_grt.odb
@@ -337,10 +337,19 @@ check-views: $(VIEW_FILES)
 	  --sdc-dir $(VIEW_SDC_DIR) --out $(OWN_CHECKS)/check_views --threads $(NUM_CORES) \
 	  | tee $(REPORTS)/check_views.rpt
 
+# Outline, pins and port budgets of the views against release 1.0
+PIN_TABLE := constraints/ddb_channel.pins_1.0.txt
+
+check-pins: $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_channel.shift.sdc
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/pin_table.py check --table $(PIN_TABLE) --lef $(VIEWS)/ddb_channel.lef \
+	  --func-sdc $(VIEWS)/ddb_channel.func.sdc --shift-sdc $(VIEWS)/ddb_channel.shift.sdc \
+	  | tee $(REPORTS)/check_pins.rpt
+
 # Every own check runs even when an earlier one fails; the target then fails
 own-checks:
 	status=0; \
-	for check in accumulator-slack scan-shift reset-xcheck slvt-share check-views; do \
+	for check in accumulator-slack scan-shift reset-xcheck slvt-share check-views check-pins; do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
