@@ -79,6 +79,11 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   check. Each own check is seen to fail in CI on a small bad input in
   `tests/` (a broken chain, an unreset control register, an SLVT share over
   25%, a missing and an open accumulator loop, a LEF of the wrong size or with a moved pin, an early view holding late arcs).
+  The pin check, added after release 1.0, holds the views' outline, pins and
+  port budgets exactly to the release 1.0 table
+  (`constraints/ddb_channel.pins_1.0.txt`, generated from run 14's views by
+  `scripts/pin_table.py`). It passes on run 14's views and fails in `tests/`
+  on a moved pin and a changed budget.
 - Hand-off views (`make views`): GDS, LEF abstract, a late and an early
   Liberty view at SS and at FF, netlist, SPEF per corner and the SDC of both
   modes. None is committed.
@@ -144,9 +149,10 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `make ci` | model and own-check tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, the floorplan check on that placement and `signoff run --early` on it |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
 | `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers, resizes and reroutes the changed nets, `ECO_MODE="repair swap"` runs both in turn, `ECO_MODE=reroute` is the earlier unchecked repair, `ECO_SKIP=1` passes the routed database through) |
-| `make own-checks` | scan shift, four-state reset run, SLVT share, accumulator-loop report and view check on the final database |
+| `make own-checks` | scan shift, four-state reset run, SLVT share, accumulator-loop report, view check and pin check on the final database |
 | `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
 | `make check-views` | LEF outline and pin edges, and the late and early Liberty views of each corner timed as a black box against the port budgets and the flat block |
+| `make check-pins` | outline, every pin's layer, edge and position, and every port budget of the views' LEF and SDC against the release 1.0 table, printing each difference |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
 Build products go to `build/`, which is not committed.
