@@ -349,7 +349,7 @@ check-pins: $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_
 # Every own check runs even when an earlier one fails; the target then fails
 own-checks:
 	status=0; \
-	for check in accumulator-slack scan-shift reset-xcheck slvt-share check-views check-pins; do \
+	for check in check-floorplan accumulator-slack scan-shift reset-xcheck slvt-share check-views check-pins; do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
