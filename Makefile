@@ -144,7 +144,7 @@ clean-flow:
 # Clock tree, routing and layout
 # ============================================================================
 
-.PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack \
+.PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack hold-cells \
   scan-shift reset-xcheck slvt-share check-views check-pins
 
 cts:   $(BUILD)/6_1_cts.odb
@@ -330,6 +330,20 @@ reset-xcheck: $(BUILD)/6_final.v
 slvt-share: $(BUILD)/6_final.v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/6_final.v | tee $(REPORTS)/slvt_share.rpt
 
+# Hold delay cells by the path they mend and the stage that added them
+HOLD_STAGES := 6_1_cts 6_2_grt 6_final
+
+hold-cells: $(BUILD)/6_final.odb
+	mkdir -p $(LOGS) $(REPORTS)
+	for stage in $(HOLD_STAGES); do \
+	  HOLD_DB=$(BUILD)/$$stage.odb HOLD_NETLIST=$(REPORTS)/$$stage.hold_netlist.txt \
+	    $(OPENROAD) -no_init -exit scripts/hold_netlist.tcl > $(LOGS)/hold_netlist_$$stage.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/hold_cells.py $(REPORTS)/6_final.hold_netlist.txt \
+	  --earlier "clock tree=$(REPORTS)/6_1_cts.hold_netlist.txt" \
+	  --earlier "global route=$(REPORTS)/6_2_grt.hold_netlist.txt" --last-stage ECO \
+	  | tee $(REPORTS)/hold_cells.rpt
+
 # Outline, pin edges and Liberty timing of the views against the flat block
 check-views: $(VIEW_FILES)
 	mkdir -p $(REPORTS)
@@ -349,7 +363,7 @@ check-pins: $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_
 # Every own check runs even when an earlier one fails; the target then fails
 own-checks:
 	status=0; \
-	for check in check-floorplan accumulator-slack scan-shift reset-xcheck slvt-share check-views check-pins; do \
+	for check in check-floorplan accumulator-slack hold-cells scan-shift reset-xcheck slvt-share check-views check-pins; do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
