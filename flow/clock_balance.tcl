@@ -14,8 +14,16 @@
 
 set balance_clock      clk
 set balance_scene      slow
-set balance_pad_cell   BUFx2_ASAP7_75t_L
 set balance_passes     3
+if {![info exists balance_stage]} {
+  set balance_stage cts
+}
+
+# Pads come in two flavours of BUFx2, whose steps (about 22 and 15 ps at SS)
+# combine to within 4 ps of a branch's offset where one flavour alone left
+# up to 11 ps.
+set balance_pad_cells  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set pad_steps          [dict create BUFx2_ASAP7_75t_L 22.5 BUFx2_ASAP7_75t_SL 15.0]
 
 # The specification's mean limit is 350 ps at SS. Removals shift the
 # branches beside them and pads come in whole buffers, which put the mean
@@ -59,9 +67,9 @@ proc arrival_at {pin clock scene} {
   return [dict get [clock_arrivals $pin $clock] $scene]
 }
 
-# Register clock pins of a clock, without the SRAMs and the clock gates,
-# which are no sinks of the tree. The edits below leave the registers as
-# they are, so the list is found once.
+# Register clock pins of a clock, without the SRAMs, the clock gates and
+# the scan lockup latches, which are no sinks of the tree. The edits below
+# leave the registers as they are, so the list is found once.
 set clock_sink_lists {}
 proc clock_sinks {clock} {
   global clock_sink_lists
@@ -72,7 +80,7 @@ proc clock_sinks {clock} {
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} continue
     if {[clock_root [$inst findITerm [get_property $pin lib_pin_name]]] ne $clock} continue
     lappend sinks $pin
   }
@@ -206,10 +214,41 @@ proc delay_buffers {branches clock scene} {
   return [lsort -integer -index 0 [lsort -index 1 $buffers]]
 }
 
+# Pads that bring a branch nearest a delay, as a count per flavour. Negative
+# counts take pads off, down to those the branch has. Fewer cells win ties.
+proc pad_choice {delay available} {
+  global pad_steps
+  set long  BUFx2_ASAP7_75t_L
+  set short BUFx2_ASAP7_75t_SL
+  set long_step  [dict get $pad_steps $long]
+  set short_step [dict get $pad_steps $short]
+  set best {}
+  for {set longs [expr {-[dict get $available $long]}]} {$longs <= 12} {incr longs} {
+    for {set shorts [expr {-[dict get $available $short]}]} {$shorts <= 2} {incr shorts} {
+      set error [expr {abs($delay - $longs * $long_step - $shorts * $short_step)}]
+      set cost [expr {$error + 0.5 * (abs($longs) + abs($shorts))}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $longs $shorts [expr {$longs * $long_step + $shorts * $short_step}]]
+      }
+    }
+  }
+  lassign $best cost longs shorts shift
+  return [list [dict create $long $longs $short $shorts] $shift]
+}
+
+proc no_pads {} {
+  global balance_pad_cells
+  set none [dict create]
+  foreach master $balance_pad_cells {
+    dict set none $master 0
+  }
+  return $none
+}
+
 # Predicted branch means for a target: a delay buffer goes where that brings
 # the latest branch below it nearer the target, and each branch then takes
-# as many pad buffers as bring it nearest the target.
-proc plan_for_target {branches buffers target step} {
+# the pads that bring it nearest the target.
+proc plan_for_target {branches buffers target available} {
   set means [dict map {name branch} $branches {dict get $branch mean}]
   set removed {}
   foreach buffer $buffers {
@@ -223,10 +262,10 @@ proc plan_for_target {branches buffers target step} {
   }
   set pads {}
   dict for {name mean} $means {
-    set count [expr {max(0, round(($target - $mean) / $step))}]
-    if {$count} {
-      dict set pads $name $count
-      dict set means $name [expr {$mean + $count * $step}]
+    lassign [pad_choice [expr {$target - $mean}] [dict get $available $name]] counts shift
+    if {[tcl::mathop::+ {*}[lmap count [dict values $counts] {expr {abs($count)}}]]} {
+      dict set pads $name $counts
+      dict set means $name [expr {$mean + $shift}]
     }
   }
   return [list $removed $pads $means]
@@ -262,16 +301,21 @@ proc remove_clock_buffer {block name} {
   odb::dbNet_destroy $output
 }
 
+
 # A chain of pad buffers between a branch's entry pin and its net, beside
 # the entry. Each pad gets a name of its own from the running count.
-proc pad_branch {block branch count} {
-  global pad_master pad_serial
+proc pad_branch {block branch count master_name} {
+  global pad_serial
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock_balance: no LEF master $master_name"
+  }
   set head [dict get $branch head]
   set entry [$head findITerm [dict get $branch entry]]
   set box [$head getBBox]
   for {set index 0} {$index < $count} {incr index} {
     incr pad_serial
-    set buffer [odb::dbInst_create $block $pad_master clock_pad_$pad_serial]
+    set buffer [odb::dbInst_create $block $master clock_pad_$pad_serial]
     set net [odb::dbNet_create $block clock_pad_net_$pad_serial]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$entry getNet]
@@ -283,21 +327,53 @@ proc pad_branch {block branch count} {
   }
 }
 
-# Removes up to count pad buffers next to a branch's entry, and returns how
-# many it removed
-proc unpad_branch {block branch count} {
+# The pad buffers in the chain above a branch's entry, nearest first
+proc branch_pads {block branch} {
   set head [dict get $branch head]
-  set entry [dict get $branch entry]
-  set removed 0
-  while {$removed < $count} {
-    set driver [net_driver [[$head findITerm $entry] getNet]]
+  set net [[$head findITerm [dict get $branch entry]] getNet]
+  set pads {}
+  while {1} {
+    set driver [net_driver $net]
     if {$driver eq "NULL"} break
-    set name [[$driver getInst] getName]
-    if {![string match clock_pad_* [lindex [split $name /] end]]} break
-    remove_clock_buffer $block $name
+    set cell [$driver getInst]
+    if {![string match clock_pad_* [lindex [split [$cell getName] /] end]]} break
+    lappend pads $cell
+    set net [[$cell findITerm A] getNet]
+  }
+  return $pads
+}
+
+proc pads_available {block branch} {
+  set available [no_pads]
+  foreach cell [branch_pads $block $branch] {
+    dict incr available [[$cell getMaster] getName]
+  }
+  return $available
+}
+
+# Removes up to count pad buffers of one flavour above a branch's entry
+proc unpad_branch {block branch count master_name} {
+  set removed 0
+  foreach cell [branch_pads $block $branch] {
+    if {$removed >= $count} break
+    if {[[$cell getMaster] getName] ne $master_name} continue
+    remove_clock_buffer $block [$cell getName]
     incr removed
   }
   return $removed
+}
+
+proc apply_pads {block branch counts} {
+  set changed 0
+  dict for {master count} $counts {
+    if {$count > 0} {
+      pad_branch $block $branch $count $master
+      incr changed $count
+    } elseif {$count < 0} {
+      incr changed [unpad_branch $block $branch [expr {-$count}] $master]
+    }
+  }
+  return $changed
 }
 
 proc pad_count {block} {
@@ -310,22 +386,77 @@ proc pad_count {block} {
   return $count
 }
 
-# Mean delay of the pad buffers, input to load
-proc pad_delay {block clock scene} {
-  set delays {}
+# Mean delay of the pad buffers of each flavour, input to load, kept from
+# before where a flavour has no pad yet
+proc measure_pad_steps {block clock scene} {
+  global pad_steps
+  set delays [dict create]
   foreach inst [$block getInsts] {
     if {![string match clock_pad_* [lindex [split [$inst getName] /] end]]} continue
     set input [arrival_at [get_pins [$inst getName]/A] $clock $scene]
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend delays [expr {[arrival_at $load $clock $scene] - $input}]
+      dict lappend delays [[$inst getMaster] getName] [expr {[arrival_at $load $clock $scene] - $input}]
     }
   }
-  if {![llength $delays]} {
-    error "clock_balance: no pad buffer to measure"
+  dict for {master values} $delays {
+    dict set pad_steps $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# Leaf buffers below each clock gate, with their sinks' mean arrival
+proc gate_leaves {block clock scene} {
+  set arrivals [dict create]
+  set heads [dict create]
+  foreach pin [clock_sinks $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    lassign [tree_chain $net $clock] chain inputs
+    set index [lsearch -exact $inputs CLK]
+    if {$index <= 0} continue
+    set gate [[lindex $chain $index] getName]
+    set leaf [lindex $chain 0]
+    dict lappend arrivals $gate [$leaf getName] [arrival_at $pin $clock $scene]
+    dict set heads [$leaf getName] $leaf
+  }
+  set gates [dict create]
+  dict for {gate pairs} $arrivals {
+    set values [dict create]
+    foreach {leaf arrival} $pairs {
+      dict lappend values $leaf $arrival
+    }
+    dict for {leaf list} $values {
+      dict set gates $gate $leaf [dict create head [dict get $heads $leaf] entry A \
+        mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]]
+    }
+  }
+  return $gates
+}
+
+# Leaves under one gate spread by up to 23 ps at SS in run 14, which no pad
+# above the gate can mend. Each leaf is padded up to the latest leaf of its
+# gate, counted without the pads it already has.
+proc equalize_leaves {block clock scene} {
+  global pad_steps
+  set changed 0
+  dict for {gate leaves} [gate_leaves $block $clock $scene] {
+    if {[dict size $leaves] < 2} continue
+    set natural [dict create]
+    dict for {name leaf} $leaves {
+      set padding 0.0
+      dict for {master count} [pads_available $block $leaf] {
+        set padding [expr {$padding + $count * [dict get $pad_steps $master]}]
+      }
+      dict set natural $name [expr {[dict get $leaf mean] - $padding}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $natural]]
+    dict for {name leaf} $leaves {
+      lassign [pad_choice [expr {$latest - [dict get $leaf mean]}] [pads_available $block $leaf]] counts shift
+      incr changed [apply_pads $block $leaf $counts]
+    }
+  }
+  return $changed
 }
 
 proc report_clock_spread {channel stage} {
@@ -353,33 +484,86 @@ proc sram_arrival_lines {stage block clock} {
 }
 
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Parasitics and edits by stage
+# ----------------------------------------------------------------------------
+
+# The tree stage measures on placement estimates, global route on the
+# routed clock nets.
+proc balance_parasitics {} {
+  if {$::balance_stage eq "grt"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  worst_slack -max
+}
+
+# Pads added at global route are legalized and the design routed again
+# before it is measured. Incremental routing here left the parasitics in a
+# state that stopped the repair after it (EST-0104).
+proc edits_end {} {
+  global_connect
+  detailed_placement
+  if {$::balance_stage eq "grt"} {
+    global_route -congestion_iterations 50
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
 
 read_tree_constraints
-estimate_parasitics -placement
+balance_parasitics
 
-set balance_report [open $report_dir/6_1_cts_balance.rpt w]
+set balance_label [dict get {cts 6_1_cts grt 6_2_grt} $balance_stage]
+set balance_report [open $report_dir/${balance_label}_balance.rpt w]
 puts $balance_report [format "%-8s %-8s %-6s %8s %10s %10s %10s %10s" \
   stage clock scene sinks min_ps mean_ps max_ps skew_ps]
 report_clock_spread $balance_report before
 set sram_before [sram_arrival_lines before $block $balance_clock]
+set pads_before [pad_count $block]
+
+# Leaves within their gates first, then the branches
+if {$balance_stage eq "grt"} {
+  measure_pad_steps $block $balance_clock $balance_scene
+}
+set pad_serial [expr {$balance_stage eq "grt" ? 100000 : 0}]
+set leaf_pads [equalize_leaves $block $balance_clock $balance_scene]
+edits_end
+puts "CLOCK_BALANCE $balance_stage leaf_pads_changed $leaf_pads"
+balance_parasitics
+
 set branches [clock_branches $block $balance_clock $balance_scene]
-set buffers  [delay_buffers $branches $balance_clock $balance_scene]
+set available [dict create]
+dict for {name branch} $branches {
+  dict set available $name [pads_available $block $branch]
+}
+if {$balance_stage eq "cts"} {
+  set buffers [delay_buffers $branches $balance_clock $balance_scene]
+} else {
+  set buffers {}
+  measure_pad_steps $block $balance_clock $balance_scene
+}
+
+# Global-route estimates put run 14's clk mean 29 ps above the extracted
+# one at SS, so there the mean may not rise by more than 2 ps and the
+# tree stage's limit stands.
+if {$balance_stage eq "grt"} {
+  lassign [predicted_spread $branches [dict map {name branch} $branches {dict get $branch mean}]] current_mean
+  set balance_mean_limit [expr {$current_mean + 2.0}]
+}
 
 # ----------------------------------------------------------------------------
 # Target
 # ----------------------------------------------------------------------------
 
-# A BUFx2 driving one gate or buffer input gave about 23 ps at SS on run 8's
-# tree. Later passes take the step that the pads have shown.
-set pad_step 22.5
-
 set means [lmap branch [dict values $branches] {dict get $branch mean}]
 set best {}
 for {set target [expr {int(floor([tcl::mathfunc::min {*}$means]))}]} \
     {$target <= int(ceil([tcl::mathfunc::max {*}$means]))} {incr target} {
-  lassign [plan_for_target $branches $buffers $target $pad_step] removed pads predicted
+  lassign [plan_for_target $branches $buffers $target $available] removed pads predicted
   lassign [predicted_spread $branches $predicted] mean skew
   if {$mean > $balance_mean_limit} continue
   if {![llength $best] || $skew < [lindex $best 1] - 0.05} {
@@ -390,8 +574,8 @@ if {![llength $best]} {
   error "clock_balance: no target keeps the $balance_clock mean at or below $balance_mean_limit ps"
 }
 lassign $best target skew mean removed pads
-puts [format "CLOCK_BALANCE target_ps %d predicted_mean_ps %.1f predicted_skew_ps %.1f delay_buffers_removed %d branches_padded %d" \
-  $target $mean $skew [llength $removed] [dict size $pads]]
+puts [format "CLOCK_BALANCE %s target_ps %d predicted_mean_ps %.1f predicted_skew_ps %.1f delay_buffers_removed %d branches_padded %d" \
+  $balance_stage $target $mean $skew [llength $removed] [dict size $pads]]
 
 # ----------------------------------------------------------------------------
 # Trim and pad
@@ -400,56 +584,44 @@ puts [format "CLOCK_BALANCE target_ps %d predicted_mean_ps %.1f predicted_skew_p
 foreach name $removed {
   remove_clock_buffer $block $name
 }
-
-set pad_master [[ord::get_db] findMaster $balance_pad_cell]
-if {$pad_master eq "NULL"} {
-  error "clock_balance: no LEF master $balance_pad_cell"
-}
-set pad_serial 0
-dict for {name count} $pads {
-  pad_branch $block [dict get $branches $name] $count
+dict for {name counts} $pads {
+  apply_pads $block [dict get $branches $name] $counts
 }
 
-# Later passes measure again and move each branch by whole pad buffers
-# towards the target, with the step that the pads have shown.
+# Later passes measure again and move each branch towards the target with
+# the steps that the pads have shown.
 for {set pass 1} {$pass < $balance_passes} {incr pass} {
-  estimate_parasitics -placement
-  worst_slack -max
+  edits_end
+  balance_parasitics
   set measured [clock_branches $block $balance_clock $balance_scene]
-  if {[pad_count $block]} {
-    set pad_step [pad_delay $block $balance_clock $balance_scene]
-  }
+  measure_pad_steps $block $balance_clock $balance_scene
   set changed 0
   dict for {name branch} $measured {
-    set count [expr {round(($target - [dict get $branch mean]) / $pad_step)}]
-    if {$count > 0} {
-      pad_branch $block $branch $count
-      incr changed $count
-    } elseif {$count < 0} {
-      incr changed [unpad_branch $block $branch [expr {-$count}]]
-    }
+    lassign [pad_choice [expr {$target - [dict get $branch mean]}] [pads_available $block $branch]] counts shift
+    incr changed [apply_pads $block $branch $counts]
   }
-  puts [format "CLOCK_BALANCE pass %d pad_step_ps %.1f pad_buffers_changed %d" $pass $pad_step $changed]
+  puts [format "CLOCK_BALANCE %s pass %d pad_steps_ps %s pad_buffers_changed %d" $balance_stage $pass \
+    [join [lmap {master step} $pad_steps {format "%s=%.1f" $master $step}]] $changed]
   if {!$changed} break
 }
+edits_end
 
 # ----------------------------------------------------------------------------
 # Legalize and report
 # ----------------------------------------------------------------------------
 
-global_connect
-detailed_placement
-estimate_parasitics -placement
+balance_parasitics
 report_clock_spread $balance_report after
 
-set added [pad_count $block]
+set pads_after [pad_count $block]
 puts $balance_report ""
 puts $balance_report [format "%-8s %-50s %-6s %10s" stage sram scene arrival_ps]
 puts $balance_report [join [concat $sram_before [sram_arrival_lines after $block $balance_clock]] \n]
 puts $balance_report ""
 puts $balance_report [format "target_ps              %d" $target]
 puts $balance_report [format "delay_buffers_removed  %d" [llength $removed]]
-puts $balance_report [format "pad_buffers_added      %d" $added]
+puts $balance_report [format "pad_buffers_before     %d" $pads_before]
+puts $balance_report [format "pad_buffers_after      %d" $pads_after]
 puts $balance_report [format "seconds                %d" [expr {[clock seconds] - $balance_start}]]
 close $balance_report
-puts "CLOCK_BALANCE delay_buffers_removed [llength $removed] pad_buffers_added $added seconds [expr {[clock seconds] - $balance_start}]"
+puts "CLOCK_BALANCE $balance_stage delay_buffers_removed [llength $removed] pad_buffers_before $pads_before pad_buffers_after $pads_after seconds [expr {[clock seconds] - $balance_start}]"

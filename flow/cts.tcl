@@ -197,10 +197,9 @@ report_port_arrivals $report_dir/6_1_cts_before_repair.arrivals.rpt 30
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-# Setup first, then hold at both corners with 5 ps kept for the change
-# from estimated to extracted parasitics.
+# Setup only. Hold is repaired once, after global route, on the branches
+# balanced again there.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_hold_with_delay_cells 5
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stitch.tcl]
 
 load_corner_stage $build_dir/6_1_cts.odb {slow fast}
 
@@ -30,6 +31,16 @@ global_route \
   -congestion_report_file $report_dir/6_2_grt.congestion.rpt \
   -verbose
 
+# ----------------------------------------------------------------------------
+# Branch balance on the routed clock nets
+# ----------------------------------------------------------------------------
+
+# The tree stage balances on placement estimates. Run 14's branches then
+# moved apart by up to 27 ps at SS once extracted, most of its 55.3 ps of
+# skew, so they are measured and padded again on the routed clock nets.
+set balance_stage grt
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 estimate_parasitics -global_routing
 report_corner_summary 6_2_grt_before_repair
 
@@ -39,11 +50,10 @@ report_corner_summary 6_2_grt_before_repair
 
 # Margins for what routing and extraction take away. From global route to
 # the extracted route, run 5 lost 19.5 ps of setup on its worst path. Hold
-# is repaired to 13 ps. Run 13 repaired it to 10 ps and lost up to 10.9 ps
-# on the lane sums into u_solve, whose launch clock came out 22 ps earlier
-# after extraction and their capture clock only 14 ps, so two FF ends ended
-# at -0.5 ps. Only 4 of 14,380 FF ends within 25 ps lost more than 11 ps.
-# Slew and load keep 20% back, as at placement.
+# is repaired here alone, to 13 ps. Run 14's FF ends lost at most 14.8 ps
+# from global route to extraction, 9.7 ps at the 99.9th percentile, and
+# those within 4 ps of that margin at most 10.3 ps. Slew and load keep 20%
+# back, as at placement.
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_hold_with_delay_cells 13

@@ -554,13 +554,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # Lockup latch on the launching clock, open while it is low, so the
       # capture on the other clock sees the data half a period later. The
       # latches are new instances, so the constraints must be read again
-      # for their functional-mode exceptions.
+      # for their functional-mode exceptions. The latch closes on the
+      # falling edge, which reached a trial's latch 21 ps after the rising
+      # edge reached the flops of its leaf at SS, so it hangs one buffer
+      # above that leaf, beside the launching flop.
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
       set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set latch_clock [[$previous findITerm CLK] getNet]
+      set leaf_driver [net_driver $latch_clock]
+      if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        set latch_clock [[[$leaf_driver getInst] findITerm A] getNet]
+      }
+      [$latch findITerm CLK] connect $latch_clock
       [$latch findITerm D] connect $from_net
       [$latch findITerm Q] connect $latch_net
-      $latch setLocation {*}[centre $inst]
+      $latch setLocation {*}[centre $previous]
       $latch setPlacementStatus PLACED
       [$inst findITerm SI] connect $latch_net
       incr lockups
