@@ -40,6 +40,11 @@ export QT_QPA_PLATFORM := offscreen
 RUN_STAGE = mkdir -p $(LOGS) $(REPORTS) && \
   $(OPENROAD) -threads $(NUM_CORES) -no_init -exit $(1) 2>&1 | tee $(LOGS)/$(2).log
 
+# Shift-mode hold of a stage's database, in a session of its own: (1) the
+# stage, (2) its parasitics, (3) the repair margin in ps, none for a report.
+RUN_SHIFT_HOLD = SDC_FILES=$(SDC_SHIFT) SHIFT_STAGE=$(1) SHIFT_PARASITICS=$(2) SHIFT_HOLD_MARGIN=$(3) \
+  $(OPENROAD) -threads $(NUM_CORES) -no_init -exit flow/shift_hold.tcl 2>&1 | tee $(LOGS)/$(1)_shift_hold.log
+
 .PHONY: flow synth floorplan pdn scan place image check-floorplan clean-flow FORCE
 
 flow: place image check-floorplan
@@ -158,10 +163,10 @@ CORNER_TCL := flow/corners.tcl flow/common.tcl
 ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_reroute.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
-	$(call content_stamp,$< flow/global_route.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/global_route.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -170,13 +175,17 @@ $(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
 	$(call content_stamp,$< flow/eco.tcl $(ECO_TCL) flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE))
 
 $(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
-	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
 
+# The stages repair hold in the functional mode. Shift hold follows in a
+# session of its own, since one session holds one set of port budgets.
 $(BUILD)/6_1_cts.odb: $(STAMPS)/cts.hash
 	$(call RUN_STAGE,flow/cts.tcl,6_1_cts)
+	$(call RUN_SHIFT_HOLD,6_1_cts,placement,5)
 
 $(BUILD)/6_2_grt.odb: $(STAMPS)/grt.hash
 	$(call RUN_STAGE,flow/global_route.tcl,6_2_grt)
+	$(call RUN_SHIFT_HOLD,6_2_grt,global_routing,13)
 
 # Detailed routing, with a thread count of its own: the router's result
 # depends on it, so it is fixed here rather than taken from the machine.
@@ -204,6 +213,7 @@ $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
 # Fill, the final database, its DEF and its netlist
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	$(call RUN_STAGE,flow/finish.tcl,6_final)
+	$(call RUN_SHIFT_HOLD,6_final,spef,)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 

@@ -42,3 +42,9 @@ unset_case_analysis [get_ports enable]
 # Only the flops' scan enables held at 1, the gate's left free
 set_case_analysis 1 [get_pins {first/SE second/SE}]
 report_case flop_se
+unset_case_analysis [get_pins {first/SE second/SE}]
+
+# Port at 1 as in shift, the gate's own SE pin at 0, which wins
+set_case_analysis 0 [get_pins u_gate/SE]
+set_case_analysis 1 [get_ports scan_en]
+report_case gate_se_0
