@@ -108,8 +108,13 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   run 13 its whole-die detailed route stopped on DRT-1231 on an untouched
   net. Run 14 did not need it.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
-  rising edge in OpenSTA, so the flow's own timing leaves the gated
-  registers' shift paths untimed; sign-off times them and passed.
+  rising edge in OpenSTA (3.1.0), which left every register behind a gate
+  untimed when OpenROAD read the shift constraints. The flow now repairs
+  and reports shift hold in a session of its own after the clock tree,
+  global route and final stages, with each gate's SE pin held at 0 ahead of
+  the constraints. On run 14's database it times all 13,605 scan inputs and
+  gives +3.6 ps at FF, as sign-off does (`runs/14_shift_hold.rst`). The
+  flow with these sessions has not been run from a clean checkout.
 - Two mutants survive that no port can show (18 and 105 in the sign-off's
   numbering). Mutant 18 drops the reset term of a lane's control clock-gate
   enable (`~stall | reset`). The lane's control registers then miss the
