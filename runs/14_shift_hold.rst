@@ -69,6 +69,11 @@ functional repair. At the final stage it reports only. It stops the flow if
 any scan input has no hold check at either corner. No constraint file
 changed, so placement is unchanged.
 
+The stop was seen once on a bad input: with the line that holds the gates'
+SE at 0 taken out, the session on ``6_final`` timed 933 of 13,605 SI pins at
+each corner and ended with ``SHIFT 6_final has 25344 scan inputs without a
+hold check``.
+
 A shift scene beside the functional one in the same session was tried
 first. The port budget helper refuses a second input delay with a reference
 pin on a port, so one session holds one mode.
