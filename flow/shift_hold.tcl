@@ -115,24 +115,22 @@ set worst [report_shift_hold $stage]
 
 if {$hold_margin eq "" || $worst >= $hold_margin} {
   puts "SHIFT $stage unchanged"
-  return
-}
-if {$parasitics eq "spef"} {
+} elseif {$parasitics eq "spef"} {
   error "SHIFT $stage misses the hold margin on extracted parasitics; no repair on a routed database"
-}
+} else {
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+  repair_hold_with_delay_cells $hold_margin
+  detailed_placement
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental \
+      -congestion_report_file $report_dir/$stage.congestion_after_shift.rpt
+  }
+  check_placement -verbose
 
-if {$parasitics eq "global_routing"} {
-  global_route -start_incremental
-}
-repair_hold_with_delay_cells $hold_margin
-detailed_placement
-if {$parasitics eq "global_routing"} {
-  global_route -end_incremental \
-    -congestion_report_file $report_dir/$stage.congestion_after_shift.rpt
-}
-check_placement -verbose
+  write_db $build_dir/$stage.odb
 
-write_db $build_dir/$stage.odb
-
-estimate_parasitics -$parasitics
-report_shift_hold ${stage}_repaired
+  estimate_parasitics -$parasitics
+  report_shift_hold ${stage}_repaired
+}

@@ -121,7 +121,9 @@ does not.
 5 Open
 ======
 
-The flow with these sessions has not been run from a clean checkout. The
+The flow with these sessions has not been run from a clean checkout. Each
+session took about 3.5 minutes on ``6_final`` with three threads, and the
+one after global route about 5 minutes with two. The
 repairs above were made on copies of run 14's databases and were not routed
 further. The repair after the clock tree stopped at +4.3 ps, under its 5 ps
 margin. The functional stages after each shift repair recheck setup, but the
