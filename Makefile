@@ -364,16 +364,21 @@ SIGNOFF_CONFIG := signoff/ddb_channel.toml
 CI_OUT         := build/ci
 CI_DATABASE    := $(BUILD)/5_2_stitched.odb
 
-# CI runs on three threads. The flow to global placement is the longer
-# branch, so it gets two of them and the function checks one.
+# CI runs on three threads. The function checks take one, and the flow to
+# the stitched global placement, the longer branch, takes two. Synthesis and
+# the power grid stage use one thread only, so the model tests and the
+# floorplan dump run beside them in the third make job. The early run waits
+# for both branches and then takes all three threads.
 CI_SIGNOFF_JOBS ?= 1
 CI_FLOW_CORES   ?= 2
+CI_EARLY_JOBS   ?= 3
 
 .PHONY: ci ci-model ci-function ci-floorplan ci-early
 
-ci: ci-model
+ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) -j2 ci-function ci-early
+	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-floorplan
+	$(MAKE) --no-print-directory ci-early
 	@echo "CI PASS"
 
 ci-model:
@@ -386,20 +391,23 @@ ci-function:
 	  --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
 
+# Every flow stage built for CI runs on the flow's two threads
+ci-floorplan ci-early: NUM_CORES = $(CI_FLOW_CORES)
+
+$(REPORTS)/2_floorplan.layout.json: $(BUILD)/2_floorplan.odb
+	DUMP_STAGE=2_floorplan $(OPENROAD) -no_init -exit flow/dump_layout.tcl > $(LOGS)/2_floorplan_dump.log 2>&1
+
 # Floorplan and scan targets on the stitched global placement, where the
 # density limit is judged. Cells in halos and pin channels are judged after
 # legalization, by check-floorplan.
-ci-floorplan:
-	$(MAKE) --no-print-directory NUM_CORES=$(CI_FLOW_CORES) $(CI_DATABASE)
-	DUMP_STAGE=2_floorplan NUM_CORES=$(CI_FLOW_CORES) $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
-	  > $(LOGS)/2_floorplan_dump.log 2>&1
-	DUMP_STAGE=5_2_stitched NUM_CORES=$(CI_FLOW_CORES) $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
+ci-floorplan: $(CI_DATABASE) $(REPORTS)/2_floorplan.layout.json
+	DUMP_STAGE=5_2_stitched $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
 	  > $(LOGS)/5_2_stitched_dump.log 2>&1
 	$(PYTHON) scripts/check_floorplan.py --global $(REPORTS)/5_2_stitched.layout.json \
 	  $(REPORTS)/2_floorplan.layout.json | tee $(REPORTS)/check_floorplan_ci.rpt
 
-ci-early: ci-floorplan
+ci-early: $(CI_DATABASE)
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) -j $(CI_FLOW_CORES) \
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) -j $(CI_EARLY_JOBS) \
 	  --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/early.log
