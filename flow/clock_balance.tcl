@@ -15,20 +15,18 @@
 set balance_clock      clk
 set balance_scene      slow
 set balance_passes     3
-if {![info exists balance_stage]} {
-  set balance_stage cts
-}
 
-# Pads come in two flavours of BUFx2, whose steps (about 22 and 15 ps at SS)
-# combine to within 4 ps of a branch's offset where one flavour alone left
-# up to 11 ps.
+# Pads come in two flavours of BUFx2, about 23.5 and 19.5 ps at SS on the
+# trial trees, so a branch lands nearer its target than with one flavour.
 set balance_pad_cells  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-set pad_steps          [dict create BUFx2_ASAP7_75t_L 22.5 BUFx2_ASAP7_75t_SL 15.0]
+set pad_steps          [dict create BUFx2_ASAP7_75t_L 23.5 BUFx2_ASAP7_75t_SL 19.5]
 
-# The specification's mean limit is 350 ps at SS. Removals shift the
-# branches beside them and pads come in whole buffers, which put the mean
-# 4.7 ps over the plan on run 8's tree, so the plan keeps 5 ps.
-set balance_mean_limit 345.0
+# The specification's limit is a mean of 350 ps at SS on the extracted
+# layout. Run 14's extracted mean came out 13.9 ps below this stage's
+# estimate (327.8 against 341.7 ps), and the pads land about 4 ps above the
+# plan, so the plan may reach 350 ps here. The higher target pads the early
+# branches further towards the late ones, which no pad can bring forward.
+set balance_mean_limit 350.0
 
 set block [ord::get_db_block]
 set balance_start [clock seconds]
@@ -488,26 +486,15 @@ proc sram_arrival_lines {stage block clock} {
 # Parasitics and edits by stage
 # ----------------------------------------------------------------------------
 
-# The tree stage measures on placement estimates, global route on the
-# routed clock nets.
+# Pads are legalized before each measurement
 proc balance_parasitics {} {
-  if {$::balance_stage eq "grt"} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   worst_slack -max
 }
 
-# Pads added at global route are legalized and the design routed again
-# before it is measured. Incremental routing here left the parasitics in a
-# state that stopped the repair after it (EST-0104).
 proc edits_end {} {
   global_connect
   detailed_placement
-  if {$::balance_stage eq "grt"} {
-    global_route -congestion_iterations 50
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -517,8 +504,7 @@ proc edits_end {} {
 read_tree_constraints
 balance_parasitics
 
-set balance_label [dict get {cts 6_1_cts grt 6_2_grt} $balance_stage]
-set balance_report [open $report_dir/${balance_label}_balance.rpt w]
+set balance_report [open $report_dir/6_1_cts_balance.rpt w]
 puts $balance_report [format "%-8s %-8s %-6s %8s %10s %10s %10s %10s" \
   stage clock scene sinks min_ps mean_ps max_ps skew_ps]
 report_clock_spread $balance_report before
@@ -526,13 +512,10 @@ set sram_before [sram_arrival_lines before $block $balance_clock]
 set pads_before [pad_count $block]
 
 # Leaves within their gates first, then the branches
-if {$balance_stage eq "grt"} {
-  measure_pad_steps $block $balance_clock $balance_scene
-}
-set pad_serial [expr {$balance_stage eq "grt" ? 100000 : 0}]
+set pad_serial 0
 set leaf_pads [equalize_leaves $block $balance_clock $balance_scene]
 edits_end
-puts "CLOCK_BALANCE $balance_stage leaf_pads_changed $leaf_pads"
+puts "CLOCK_BALANCE leaf_pads_changed $leaf_pads"
 balance_parasitics
 
 set branches [clock_branches $block $balance_clock $balance_scene]
@@ -540,20 +523,7 @@ set available [dict create]
 dict for {name branch} $branches {
   dict set available $name [pads_available $block $branch]
 }
-if {$balance_stage eq "cts"} {
-  set buffers [delay_buffers $branches $balance_clock $balance_scene]
-} else {
-  set buffers {}
-  measure_pad_steps $block $balance_clock $balance_scene
-}
-
-# Global-route estimates put run 14's clk mean 29 ps above the extracted
-# one at SS, so there the mean may not rise by more than 2 ps and the
-# tree stage's limit stands.
-if {$balance_stage eq "grt"} {
-  lassign [predicted_spread $branches [dict map {name branch} $branches {dict get $branch mean}]] current_mean
-  set balance_mean_limit [expr {$current_mean + 2.0}]
-}
+set buffers [delay_buffers $branches $balance_clock $balance_scene]
 
 # ----------------------------------------------------------------------------
 # Target
@@ -574,8 +544,8 @@ if {![llength $best]} {
   error "clock_balance: no target keeps the $balance_clock mean at or below $balance_mean_limit ps"
 }
 lassign $best target skew mean removed pads
-puts [format "CLOCK_BALANCE %s target_ps %d predicted_mean_ps %.1f predicted_skew_ps %.1f delay_buffers_removed %d branches_padded %d" \
-  $balance_stage $target $mean $skew [llength $removed] [dict size $pads]]
+puts [format "CLOCK_BALANCE target_ps %d predicted_mean_ps %.1f predicted_skew_ps %.1f delay_buffers_removed %d branches_padded %d" \
+  $target $mean $skew [llength $removed] [dict size $pads]]
 
 # ----------------------------------------------------------------------------
 # Trim and pad
@@ -600,7 +570,7 @@ for {set pass 1} {$pass < $balance_passes} {incr pass} {
     lassign [pad_choice [expr {$target - [dict get $branch mean]}] [pads_available $block $branch]] counts shift
     incr changed [apply_pads $block $branch $counts]
   }
-  puts [format "CLOCK_BALANCE %s pass %d pad_steps_ps %s pad_buffers_changed %d" $balance_stage $pass \
+  puts [format "CLOCK_BALANCE pass %d pad_steps_ps %s pad_buffers_changed %d" $pass \
     [join [lmap {master step} $pad_steps {format "%s=%.1f" $master $step}]] $changed]
   if {!$changed} break
 }
@@ -624,4 +594,4 @@ puts $balance_report [format "pad_buffers_before     %d" $pads_before]
 puts $balance_report [format "pad_buffers_after      %d" $pads_after]
 puts $balance_report [format "seconds                %d" [expr {[clock seconds] - $balance_start}]]
 close $balance_report
-puts "CLOCK_BALANCE $balance_stage delay_buffers_removed [llength $removed] pad_buffers_before $pads_before pad_buffers_after $pads_after seconds [expr {[clock seconds] - $balance_start}]"
+puts "CLOCK_BALANCE delay_buffers_removed [llength $removed] pad_buffers_before $pads_before pad_buffers_after $pads_after seconds [expr {[clock seconds] - $balance_start}]"

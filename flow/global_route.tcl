@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] stitch.tcl]
 
 load_corner_stage $build_dir/6_1_cts.odb {slow fast}
 
@@ -30,16 +29,6 @@ global_route \
   -congestion_iterations 50 \
   -congestion_report_file $report_dir/6_2_grt.congestion.rpt \
   -verbose
-
-# ----------------------------------------------------------------------------
-# Branch balance on the routed clock nets
-# ----------------------------------------------------------------------------
-
-# The tree stage balances on placement estimates. Run 14's branches then
-# moved apart by up to 27 ps at SS once extracted, most of its 55.3 ps of
-# skew, so they are measured and padded again on the routed clock nets.
-set balance_stage grt
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 estimate_parasitics -global_routing
 report_corner_summary 6_2_grt_before_repair
