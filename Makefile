@@ -166,7 +166,7 @@ $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/grt.hash: $(BUILD)/6_1_cts.odb FORCE
-	$(call content_stamp,$< flow/global_route.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
+	$(call content_stamp,$< flow/global_route.tcl flow/clock_balance.tcl flow/stitch.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
