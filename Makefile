@@ -155,7 +155,7 @@ final: $(BUILD)/6_final.odb
 gds:   $(BUILD)/6_final.gds
 
 CORNER_TCL := flow/corners.tcl flow/common.tcl
-ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_reroute.tcl
+ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -186,11 +186,11 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 
 # The timing ECO on the routed database; unchanged where timing is met.
 # ECO_MODE=swap (default) changes only LVT and SLVT flavours and keeps every
-# wire. ECO_MODE=repair adds buffers and resizes, then reroutes only the
-# changed nets, and fails if routing violations or misses remain.
+# wire. ECO_MODE=repair adds buffers and resizes, then reroutes the changed
+# nets and those blocking a changed cell's pins while every other wire is
+# held, and fails if routing violations or misses remain.
 # ECO_MODE="repair swap" runs both in turn, each in its own session, and only
-# the last writes 6_4_eco.odb. ECO_MODE=reroute is the earlier, unchecked
-# form of repair.
+# the last writes 6_4_eco.odb.
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
 	mkdir -p $(LOGS) $(REPORTS) && rm -f $(LOGS)/6_4_eco.log && input=6_3_route && \
 	for step in $(ECO_MODE); do \

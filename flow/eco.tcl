@@ -14,12 +14,11 @@
 #
 # repair adds buffers and resizes cells with repair_design and
 # repair_timing, legalizes only the new and resized cells, and reroutes
-# only the nets whose pins changed or moved. The detailed router still
-# passes over the whole die, since it has no option to confine its work to
-# a region. The stage fails when routing violations remain, or when any
-# miss remains after the last mode.
-#
-# reroute is the earlier form of repair, without its checks. It runs alone.
+# only the nets whose pins changed or moved, with the nets whose wiring
+# would block a changed cell's pins. Every other net keeps its wiring and
+# is held fixed during the route. The stage fails when routing violations
+# remain, when a net outside the route set changed, or when any miss
+# remains after the last mode.
 #
 # A database that meets timing at both corners passes through unchanged.
 
@@ -35,15 +34,12 @@ set eco_step   [eco_setting ECO_STEP $eco_modes]
 set eco_input  [eco_setting ECO_INPUT 6_3_route]
 set eco_output [eco_setting ECO_OUTPUT 6_4_eco]
 foreach mode $eco_modes {
-  if {$mode ni {swap repair reroute}} {
-    error "ECO_MODE takes swap, repair or reroute, not $mode"
+  if {$mode ni {swap repair}} {
+    error "ECO_MODE takes swap or repair, not $mode"
   }
 }
 if {[llength [lsort -unique $eco_modes]] != [llength $eco_modes]} {
   error "ECO_MODE names a mode twice: $eco_modes"
-}
-if {"reroute" in $eco_modes && [llength $eco_modes] > 1} {
-  error "ECO_MODE reroute runs alone"
 }
 if {$eco_step ni $eco_modes} {
   error "ECO_STEP $eco_step is not one of ECO_MODE $eco_modes"
@@ -97,7 +93,7 @@ proc electrical_misses {} {
 # is to reach sign-off without the ECO's second detailed route.
 if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
   puts "ECO skipped by ECO_SKIP=1 with [misses] corner and side(s) missing timing"
-  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
   file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
@@ -105,7 +101,7 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
 puts "ECO before: [misses] corner and side(s) missing timing, [electrical_misses] slew, load or fanout misses"
 if {[misses] == 0 && [electrical_misses] == 0} {
   puts "ECO none: no setup, hold, slew, load or fanout miss at either corner"
-  write_db $build_dir/$eco_output.odb
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
   file copy -force $build_dir/$eco_input.spef $build_dir/$eco_output.spef
   exit
 }
@@ -135,6 +131,12 @@ if {$eco_step eq "repair"} {
   }
   if {$eco_route_violations > 0} {
     lappend faults "$eco_route_violations routing violations"
+  }
+  if {$eco_guides_after != $eco_guides_before} {
+    lappend faults "[expr {$eco_guides_before - $eco_guides_after}] global-route guides lost"
+  }
+  if {[llength $eco_disturbed] > 0} {
+    lappend faults "[llength $eco_disturbed] nets rewired outside the route set"
   }
 }
 if {"repair" in $eco_modes && $eco_last} {

@@ -233,31 +233,287 @@ eco_step global_route {
   global_route -end_incremental -allow_congestion -verbose
 }
 
-# Nets that the router will route: every signal net without a wire
-set eco_unwired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr eco_unwired
+# The detailed router does not leave routed wiring alone. Read back from the
+# database, run 14's clean routing showed 168 markers of the router's own
+# checker in one 60 um square, and in run 13 the ECO's route ripped up nets
+# that it had not been asked to touch and stopped on one of their pins
+# (DRT-1231). Every net that keeps its wiring is therefore held: its wire
+# is taken off, its shapes become special wires that the router treats as
+# fixed, and the wire goes back after the route.
+#
+# A held net with a shape on M1 or M2, or a V1 via, within the access margin
+# of a new, resized or moved cell would block that cell's pin access. Such a
+# net is released and routed again with the changed nets.
+set eco_access_margin 100
+set eco_bin_size      2000
+
+proc eco_bin_range {low high} {
+  return [list [expr {$low / $::eco_bin_size}] [expr {$high / $::eco_bin_size}]]
+}
+
+# Changed cells, widened by the margin, filed in square bins
+proc eco_changed_bins {insts} {
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $::eco_access_margin}]
+    set y1 [expr {[$box yMin] - $::eco_access_margin}]
+    set x2 [expr {[$box xMax] + $::eco_access_margin}]
+    set y2 [expr {[$box yMax] + $::eco_access_margin}]
+    lassign [eco_bin_range $x1 $x2] bx1 bx2
+    lassign [eco_bin_range $y1 $y2] by1 by2
+    for {set bx $bx1} {$bx <= $bx2} {incr bx} {
+      for {set by $by1} {$by <= $by2} {incr by} {
+        dict lappend bins $bx,$by [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $bins
+}
+
+proc eco_near_changed {bins x1 y1 x2 y2} {
+  lassign [eco_bin_range $x1 $x2] bx1 bx2
+  lassign [eco_bin_range $y1 $y2] by1 by2
+  for {set bx $bx1} {$bx <= $bx2} {incr bx} {
+    for {set by $by1} {$by <= $by2} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach box [dict get $bins $bx,$by] {
+        lassign $box cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Shapes of one wire: {layer x1 y1 x2 y2} for a segment, {via x y} for a via
+proc eco_wire_boxes {wire} {
+  set boxes {}
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set item   [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        lappend boxes [list via $via {*}[$shape getViaXY] $bottom \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend boxes [list segment [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc eco_disturbs_access {boxes bins} {
+  foreach item $boxes {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y bottom x1 y1 x2 y2
+      if {$bottom ne "M1"} continue
+    } else {
+      lassign $item kind layer x1 y1 x2 y2
+      if {[$layer getName] ni {M1 M2}} continue
+    }
+    if {[eco_near_changed $bins $x1 $y1 $x2 $y2]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Holds every routed net outside the route set and returns {net wire}
+# pairs. Nets that would block a changed cell's pins join the route set.
+proc eco_hold_wiring {block route_set_name bins} {
+  upvar 1 $route_set_name route_set
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[dict exists $route_set [$net getName]]} {
+      odb::dbWire_destroy $wire
+      continue
+    }
+    set boxes [eco_wire_boxes $wire]
+    if {[eco_disturbs_access $boxes $bins]} {
+      dict set route_set [$net getName] access
+      odb::dbWire_destroy $wire
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach item $boxes {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item kind via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $item kind layer x1 y1 x2 y2
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  return $held
+}
+
+# The router also reads the guides of special nets and stops on those of a
+# held net (DRT-0218), so they are kept aside and put back with the wire.
+proc eco_release_wiring {held} {
+  set box [odb::new_Rect 0 0 0 0]
+  foreach item $held {
+    lassign $item net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      $box init $x1 $y1 $x2 $y2
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $to_term
+    }
+  }
+  odb::delete_Rect $box
+}
+
+proc eco_guide_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    incr count [llength [$net getGuides]]
+  }
+  return $count
+}
+
+# The router keeps the access points of the database for the pins of held
+# nets, then drops every stored point and crashes writing those pins back
+# (dbITerm::setAccessPoint). The stored points are cleared before each
+# route, and the router computes new ones for the pins that it routes.
+proc eco_clear_access_points {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
   }
 }
 
-# On a routed database the router's first pass routes only the nets without
-# wires and keeps every other wire, and later passes rip up only around
-# violations. Each pass still visits every part of the die.
-eco_step detailed_route {
-  detailed_route \
-    -output_drc $report_dir/$eco_output.drc.rpt \
-    -verbose 1
+# Held nets named in the router's markers
+proc eco_marked_nets {report held} {
+  set names [dict create]
+  foreach item $held {
+    dict set names [[lindex $item 0] getName] 1
+  }
+  set marked [dict create]
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $names $name]} {
+        dict set marked $name 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $marked]
 }
-set eco_route_violations [drt::detailed_route_num_drvs]
-set eco_routed [design_is_routed]
 
-# Nets whose wiring changed although they were not on the list
+# Changed nets from the repair, plus released ones by reason
+set eco_route_set [dict create]
+foreach name [dict keys $eco_reroute] {
+  dict set eco_route_set $name changed
+}
+set eco_changed_insts [concat $eco_added $eco_resized]
+dict for {name state} $eco_cells_after {
+  if {[dict exists $eco_cells_before $name] &&
+      [lrange [dict get $eco_cells_before $name] 1 end] ne [lrange $state 1 end]} {
+    lappend eco_changed_insts [$block findInst $name]
+  }
+}
+set eco_bins [eco_changed_bins $eco_changed_insts]
+set eco_guides_before [eco_guide_count $block]
+
+# Each round routes the whole route set afresh. A round that leaves
+# violations on held wiring releases the nets that the markers name, and
+# the next round routes them too.
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  eco_step clear_access_$round {
+    eco_clear_access_points $block
+  }
+  eco_step hold_$round {
+    set eco_held [eco_hold_wiring $block eco_route_set $eco_bins]
+  }
+
+  # Nets that the router will route: every signal net without a wire
+  set eco_unwired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr eco_unwired
+    }
+  }
+  puts "ECO route round $round: [llength $eco_held] nets held, $eco_unwired to route"
+
+  eco_step detailed_route_$round {
+    detailed_route \
+      -output_drc $report_dir/$eco_output.drc.rpt \
+      -verbose 1
+  }
+  set eco_route_violations [drt::detailed_route_num_drvs]
+  set marked {}
+  if {$eco_route_violations > 0} {
+    set marked [eco_marked_nets $report_dir/$eco_output.drc.rpt $eco_held]
+  }
+  eco_step release_$round {
+    eco_release_wiring $eco_held
+  }
+  puts "ECO route round $round: $eco_route_violations violations, [llength $marked] held nets marked"
+  if {$eco_route_violations == 0 || [llength $marked] == 0} {
+    break
+  }
+  foreach name $marked {
+    dict set eco_route_set $name marked
+  }
+}
+set eco_routed [design_is_routed]
+set eco_guides_after [eco_guide_count $block]
+
+set eco_released_access 0
+set eco_released_marked 0
+dict for {name reason} $eco_route_set {
+  switch $reason {
+    access  { incr eco_released_access }
+    marked  { incr eco_released_marked }
+  }
+}
+
+# Nets whose wiring changed although they were not routed
 set eco_shapes_after [eco_wire_shapes $block]
 set eco_disturbed {}
 dict for {name shape} $eco_shapes_after {
-  if {[dict exists $eco_reroute $name]} continue
+  if {[dict exists $eco_route_set $name]} continue
   if {![dict exists $eco_shapes_before $name] || [dict get $eco_shapes_before $name] ne $shape} {
     lappend eco_disturbed $name
   }
@@ -282,8 +538,13 @@ foreach {item value} [list \
     cells_swapped         [llength $eco_flavour_changed] \
     cells_removed         $eco_removed \
     cells_moved           $eco_moved \
-    nets_rerouted         [dict size $eco_reroute] \
-    nets_without_wire     $eco_unwired \
+    nets_changed          [dict size $eco_reroute] \
+    nets_released_access  $eco_released_access \
+    nets_released_marked  $eco_released_marked \
+    nets_rerouted         [dict size $eco_route_set] \
+    nets_held             [llength $eco_held] \
+    route_rounds          [expr {min($round, $eco_rounds)}] \
+    guides_lost           [expr {$eco_guides_before - $eco_guides_after}] \
     other_nets_rewired    [llength $eco_disturbed] \
     routing_violations    $eco_route_violations \
     design_routed         $eco_routed] {
@@ -314,11 +575,11 @@ if {[llength $eco_disturbed]} {
 close $channel
 
 set channel [open $report_dir/$eco_output.rerouted.rpt w]
-foreach name [lsort [dict keys $eco_reroute]] {
-  puts $channel $name
+foreach name [lsort [dict keys $eco_route_set]] {
+  puts $channel [format "%-60s %s" $name [dict get $eco_route_set $name]]
 }
 close $channel
 
 puts "ECO repair: [llength $eco_added] cells added, [llength $eco_resized] resized,\
-  [llength $eco_flavour_changed] swapped, $eco_removed removed, [dict size $eco_reroute] nets rerouted,\
+  [llength $eco_flavour_changed] swapped, $eco_removed removed, [dict size $eco_route_set] nets rerouted,\
   [llength $eco_disturbed] other nets rewired, $eco_route_violations routing violations"

@@ -143,7 +143,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | model and own-check tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, the floorplan check on that placement and `signoff run --early` on it |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
-| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers, resizes and reroutes the changed nets, `ECO_MODE="repair swap"` runs both in turn, `ECO_MODE=reroute` is the earlier unchecked repair, `ECO_SKIP=1` passes the routed database through) |
+| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers and resizes, then reroutes the changed nets and those blocking a changed cell's pins with every other wire held, `ECO_MODE="repair swap"` runs both in turn, `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | scan shift, four-state reset run, SLVT share, accumulator-loop report and view check on the final database |
 | `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
 | `make check-views` | LEF outline and pin edges, and the late and early Liberty views of each corner timed as a black box against the port budgets and the flat block |
