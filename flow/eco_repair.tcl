@@ -404,10 +404,10 @@ proc eco_guide_count {block} {
   return $count
 }
 
-# The router keeps the access points of the database for the pins of held
-# nets, then drops every stored point and crashes writing those pins back
-# (dbITerm::setAccessPoint). The stored points are cleared before each
-# route, and the router computes new ones for the pins that it routes.
+# With the access points stored in the database left in place, the router
+# crashed writing points back after a route around held nets
+# (dbITerm::setAccessPoint). They are cleared before each route, and the
+# router computes new ones for the pins that it routes.
 proc eco_clear_access_points {block} {
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
