@@ -55,3 +55,5 @@ extraction after detailed route, hold at FF).
 * Run 12: ``12_closure_flow_grt.rst``
 * Run 13: ``13_release_signoff.rst``, with ``13_accumulator_loops.rst``
 * Run 14: ``14_closing_signoff.rst``, with ``14_accumulator_loops.rst``
+* Run 15, the repair ECO at full size on a fixture from run 14:
+  ``15_eco_repair_full_size.rst``

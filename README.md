@@ -104,9 +104,12 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   the slow views by only 0.8 ps (flat +22.6 ps), because the views carry
   the late derate on the clock path and the flat SDC gets the common-path
   credit to its reference register.
-- The repair ECO (`ECO_MODE=repair`) has not completed at full size: in
-  run 13 its whole-die detailed route stopped on DRT-1231 on an untouched
-  net. Run 14 did not need it.
+- The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
+  fixture (run 15, record `runs/15_eco_repair_full_size.rst`): 20 FF hold
+  misses mended with 101 cells, 609 nets rerouted, 0 routing violations.
+  The router's checker then shows new corner-spacing markers between
+  rerouted and held nets, and sign-off DRC has not been run on such a
+  result. Run 14 did not need the repair.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA, so the flow's own timing leaves the gated
   registers' shift paths untimed; sign-off times them and passed.
