@@ -74,7 +74,9 @@ The route set holds the changed nets and every net whose M1 or M2 shape,
 or V1 via, lies within 100 nm of a new, resized or moved cell, so that no
 held wire blocks a new pin. If a route leaves violations that name held
 nets, those nets join the route set and the whole set is routed again, up
-to three rounds. The unchecked ``reroute`` mode was removed.
+to three rounds. The unchecked ``reroute`` mode was removed, and
+``ECO_MODE=reroute`` now stops the stage before any database is read
+(``ECO_MODE takes swap or repair, not reroute``, make exit 2).
 
 4 Fixture
 =========
