@@ -288,7 +288,7 @@ proc eco_near_changed {bins x1 y1 x2 y2} {
   return 0
 }
 
-# Shapes of one wire: {layer x1 y1 x2 y2} for a segment, {via x y} for a via
+# Shapes of one wire, as {segment layer box} and {via via x y bottom box}
 proc eco_wire_boxes {wire} {
   set boxes {}
   set paths  [odb::dbWirePathItr]
@@ -316,6 +316,7 @@ proc eco_wire_boxes {wire} {
   return $boxes
 }
 
+# M1, V1 or M2 shape near a changed cell
 proc eco_disturbs_access {boxes bins} {
   foreach item $boxes {
     if {[lindex $item 0] eq "via"} {
@@ -332,8 +333,9 @@ proc eco_disturbs_access {boxes bins} {
   return 0
 }
 
-# Holds every routed net outside the route set and returns {net wire}
-# pairs. Nets that would block a changed cell's pins join the route set.
+# Holds every routed net outside the route set and returns a list of
+# {net wire guides}. Nets that would block a changed cell's pins join the
+# route set instead.
 proc eco_hold_wiring {block route_set_name bins} {
   upvar 1 $route_set_name route_set
   set held {}
