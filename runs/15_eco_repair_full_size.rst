@@ -158,21 +158,42 @@ first fixture (30 delay cells to SLVT, no miss) printed ``ECO none`` and
 wrote ``6_4_eco.odb`` and ``6_4_eco.spef`` byte for byte equal to its
 inputs (``cmp``), in 3 min 20 s and 2.7 GB.
 
-6 Not checked and open
+6 Sign-off DRC
+==============
+
+The repaired fixture was taken through the finish and GDS stages (``make
+gds BUILD=build/fixture``, 3 min 49 s) and judged by ``signoff run
+signoff/ddb_channel.toml --only drc`` (665 s). It failed:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 665 s
+     fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+     fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+     note: the deck ran on 66 of the die's 330 windows; --seed draws others
+
+All 17 markers lie within 1 to 18 um of a new cell, along the rerouted
+nets, and run 14's routing, the same wiring before the ECO, passed this
+check. The router's own checker agrees. In a 20 x 20 um window over the
+densest group of new cells (140 to 160 um, 100 to 120 um) it counted 10
+markers before the ECO and 33 after, and 13 of the 31 that are new are
+corner spacings between a rerouted net and a held one. The router counted
+none of them during the route. It does not hold a new wire to the
+corner-to-corner spacing of a held net's special wires, so the held
+wiring keeps untouched nets intact but hides this rule at their edge.
+
+7 Not checked and open
 ======================
 
-- The router's checker finds new markers next to the rerouted nets. In a
-  20 x 20 um window over the densest group of new cells (140 to 160 um,
-  100 to 120 um) it counted 10 markers before the ECO and 33 after. Of the
-  31 markers not in the earlier list, 13 are corner spacings between a rerouted net
-  and a held one on M2 or M3, which the router did not count against the
-  held special wires, and 18 name one rerouted net alone. The window of
-  run 14's own routing also held two corner-spacing markers, and run 14
-  passed sign-off DRC, so the markers are not all real errors. Sign-off DRC
-  was not run on the fixture (it has no final database or GDS). Until it
-  is, a repair ECO must be followed by sign-off DRC.
-- The second and third routing rounds (held nets named in markers) did
-  not run, since the first round ended clean.
+- The repair mode is not yet fit for sign-off. Its result breaks M2.S.6
+  and M3.S.6 next to the rerouted nets while the stage reports 0 routing
+  violations and exits 0. The stage must at least find these itself, for
+  example with ``drt::check_drc`` in windows around the changed cells
+  after the held wiring is released, and route the held nets that the
+  markers pair with rerouted ones in a further round. Neither was tried in
+  this run.
+- The second and third routing rounds (held nets named in the router's
+  markers) did not run, since the first round ended with no violation.
 - The stage's failure on remaining violations or misses was not seen on a
   bad input in this run. Run 13's stop is the only failure of the mode at
   full size.

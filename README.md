@@ -106,10 +106,11 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   credit to its reference register.
 - The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
   fixture (run 15, record `runs/15_eco_repair_full_size.rst`): 20 FF hold
-  misses mended with 101 cells, 609 nets rerouted, 0 routing violations.
-  The router's checker then shows new corner-spacing markers between
-  rerouted and held nets, and sign-off DRC has not been run on such a
-  result. Run 14 did not need the repair.
+  misses mended with 101 cells and 609 nets rerouted, with 0 routing
+  violations by the router's count. Sign-off DRC on that result failed
+  (17 corner-to-corner spacings on M2 and M3 beside the rerouted nets, in
+  66 of 330 windows), so the mode is not fit for sign-off yet. Run 14 did
+  not need it.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA, so the flow's own timing leaves the gated
   registers' shift paths untimed; sign-off times them and passed.
