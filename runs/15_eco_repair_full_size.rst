@@ -182,6 +182,16 @@ none of them during the route. It does not hold a new wire to the
 corner-to-corner spacing of a held net's special wires, so the held
 wiring keeps untouched nets intact but hides this rule at their edge.
 
+A second round was tried by hand on the repaired fixture. In three
+20 x 20 um windows over the new cells (x 140 to 160 um, y 80 to 140 um)
+the router's checker named 41 corner spacings between a rerouted and a held
+net. Their 71 nets were routed again with every other net held (459 s,
+9.0 GB, 0 violations by the router's count), and the same windows then
+held 9 corner-spacing markers in place of 44, and 31 markers in all in
+place of 66. The check must run in a session of its own: after
+``drt::check_drc`` the router reused the design that the check had read
+and skipped the held state.
+
 7 Not checked and open
 ======================
 
