@@ -188,7 +188,10 @@ the router's checker named 41 corner spacings between a rerouted and a held
 net. Their 71 nets were routed again with every other net held (459 s,
 9.0 GB, 0 violations by the router's count), and the same windows then
 held 9 corner-spacing markers in place of 44, and 31 markers in all in
-place of 66. The check must run in a session of its own: after
+place of 66. Sign-off DRC on that database (finish and GDS stages, then
+``--only drc``, 573 s) still failed, with 9 M3.S.6 markers in place of 17
+and no M2.S.6. The six outside the three windows are those of the first
+result, since no check had looked there. The check must run in a session of its own: after
 ``drt::check_drc`` the router reused the design that the check had read
 and skipped the held state.
 
