@@ -190,8 +190,9 @@ net. Their 71 nets were routed again with every other net held (459 s,
 held 9 corner-spacing markers in place of 44, and 31 markers in all in
 place of 66. Sign-off DRC on that database (finish and GDS stages, then
 ``--only drc``, 573 s) still failed, with 9 M3.S.6 markers in place of 17
-and no M2.S.6. The six outside the three windows are those of the first
-result, since no check had looked there. The check must run in a session of its own: after
+and no M2.S.6. All nine stand at places of the first result: eight outside
+the three windows, where no check had looked, and one at (139.17,
+108.03) um on the windows' edge. The check must run in a session of its own: after
 ``drt::check_drc`` the router reused the design that the check had read
 and skipped the held state.
 
