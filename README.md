@@ -109,9 +109,13 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   the slow views by only 0.8 ps (flat +22.6 ps), because the views carry
   the late derate on the clock path and the flat SDC gets the common-path
   credit to its reference register.
-- The repair ECO (`ECO_MODE=repair`) has not completed at full size: in
-  run 13 its whole-die detailed route stopped on DRT-1231 on an untouched
-  net. Run 14 did not need it.
+- The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
+  fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF hold
+  misses mended with 101 cells and 609 nets rerouted, with 0 routing
+  violations by the router's count. Sign-off DRC on that result failed
+  (17 corner-to-corner spacings on M2 and M3 beside the rerouted nets, in
+  66 of 330 windows), so the mode is not fit for sign-off yet. Run 14 did
+  not need it.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
   untimed when OpenROAD read the shift constraints. The flow now repairs
@@ -153,7 +157,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | model and own-check tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, the floorplan check on that placement and `signoff run --early` on it |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
-| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers, resizes and reroutes the changed nets, `ECO_MODE="repair swap"` runs both in turn, `ECO_MODE=reroute` is the earlier unchecked repair, `ECO_SKIP=1` passes the routed database through) |
+| `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers and resizes, then reroutes the changed nets and those blocking a changed cell's pins with every other wire held, `ECO_MODE="repair swap"` runs both in turn, `ECO_SKIP=1` passes the routed database through) |
 | `make own-checks` | floorplan check on the placement, scan shift, four-state reset run, SLVT share, accumulator-loop report, view check and pin check on the final database |
 | `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
 | `make check-views` | LEF outline and pin edges, and the late and early Liberty views of each corner timed as a black box against the port budgets and the flat block |
