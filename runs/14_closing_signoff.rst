@@ -59,14 +59,16 @@ Variant                         Tree cells     Route cells    Setup, area
 =============================== ============== ============== ==============
 Run 13, margin 10               1,827          1,261          +13.1, 17,894
 Margin 14                       1,827          2,808          +12.8, 18,052
-No tree repair, margin 13       0              3,403          +10.3, 18,000
+No tree repair, margin 13       0              4,130          +10.3, 18,000
 Run 14, margin 13               1,827          2,401          +12.8, 18,010
 =============================== ============== ============== ==============
 
 Dropping the hold repair of the clock-tree stage and repairing once at
-global route saved 825 delay cells at the same margin, at 2.5 ps of setup
-at global route. It was left for a later run, since the closing run had to
-start at once to land within the session.
+global route saved 98 delay cells at the same margin, at 2.5 ps of setup
+at global route. This record first gave 3,403 cells for that variant and a
+saving of 825, which was the repair's own message (RSZ-0032, "Inserted 3403
+hold buffers"). Counted later in the variant's database, the delay cells
+number 4,130. The message matched the database in the other variants.
 
 3 Flow results
 ==============

@@ -1,0 +1,178 @@
+.. ============================================================================
+.. 15_closing_signoff.rst  Run 15: hold and clock tree at their causes
+.. ============================================================================
+
+===============================================
+Run 15: Hold and Clock Tree at Their Causes
+===============================================
+
+1 Run
+=====
+
+Run 15 is one ``make signoff NUM_CORES=8 ROUTE_CORES=12`` in a fresh clone
+with an empty build folder, started at 01:19 UTC on 2026-12-25 from commit
+e890f8b. At 01:51 UTC, while placement ran, the clone was fast-forwarded to
+8a9f720. Between the two commits the files of synthesis, floorplan, power
+grid, scan and placement are unchanged, and the clock-tree and later stages
+had not started, so every stage ran on the files of 8a9f720. The running
+make kept the Makefile of e890f8b, whose flow rules and stage stamps are
+those of 8a9f720 (the two differ only in the CI targets). Run 15 is
+therefore run 14's placement (the placement reports are identical) under a
+new clock-tree and global-route stage.
+
+2 Hold delay cells of run 14 by cause
+=====================================
+
+``make hold-cells`` sorts every hold delay cell of a build by the path it
+mends. It follows each cell's fan-out and fan-in through logic to the
+registers, ports and SRAM pins at either end, and compares the clock leaf
+and the clock gate of the registers (``scripts/hold_netlist.tcl`` writes the
+netlist and clock branches of a database, ``scripts/hold_cells.py`` sorts
+them). A cell present after the clock-tree stage counts to that stage.
+Run 14's 4,228 cells (all HB4xp67 in LVT) sort as follows.
+
+======================== ============ ============ ========
+Class                    Clock tree   Global route Total
+======================== ============ ============ ========
+Input port               682          316          998
+SRAM input               267          163          430
+Scan hop, same leaf      0            4            4
+Scan hop, same gate      10           142          152
+Scan hop, other gate     318          139          457
+Lane sum into u_solve    31           80           111
+Register, other gate     519          1,543        2,062
+Register, same gate      0            14           14
+All                      1,827        2,401        4,228
+======================== ============ ============ ========
+
+Half of the cells mend paths between registers behind different clock
+gates, and a quarter mend input ports. The largest groups of the first
+class run along pipelines whose stages each have a gate of their own
+(``u_reference`` Gram first, second and output stages, the ``u_solve``
+carry stages, the Gram outputs into ``u_solve`` ``g_hold``), where the
+capturing branch arrived later than the launching one. The input ports have
+a hold budget of 0 ps from the mean arrival and their capture registers sat
+up to 17 ps after it (``u_reference/input_beat`` behind ``u_gate_input``), so
+each bit of ``ref_data`` took two cells and each bit of ``thru_in`` and
+``img_data`` about one. An SRAM input needs about 50 ps of hold at every
+corner by its own view, whatever the skew.
+
+3 Clock skew of run 14 by branch
+================================
+
+The arrival at every sink of run 14's extracted layout (the sign-off's own
+clock-arrival procedures on ``6_final.spef``) was grouped by clock gate and
+by leaf net. At SS the branch means span -22.6 to +26.6 ps about the mean.
+With every branch at its mean the skew would still be 46.4 ps, and with
+every leaf at its mean 35.7 ps. Most of that rest is one scan lockup latch,
+clocked 26.4 ps after the other ten sinks of its leaf. Its active edge is
+the falling one, which reached a trial's latch 21 ps after the rising edge
+reached the flip-flops of the same leaf (SS), and the latch stood at the
+capturing flop, away from its leaf. Without the latch the sinks of a leaf
+spread by 15 ps. From global route to extraction the branch offsets moved
+by -11.1 to +12.3 ps (5th to 95th percentile) at SS. The tree stage's plan
+predicted 22.4 ps between branch means on placement estimates, where the
+stage reported 45.4 ps over all sinks.
+
+4 Changes and trials
+====================
+
+The changes of run 15 against run 14, each from the analysis above:
+
+* The clock-tree stage pads the leaves under each gate up to the latest
+  leaf of that gate, then the branches, with pads in two flavours (BUFx2 in
+  LVT and SLVT, 24.0 and 19.6 ps at SS), and its plan may reach a 350 ps
+  mean (run 14's extracted mean came out 13.9 ps below the stage's
+  estimate).
+* Scan lockup latches stand beside the launching flop and are clocked one
+  buffer above its leaf, and the balance leaves them out.
+* Hold is repaired once, after global route, to 13 ps. Run 14's FF ends
+  lost at most 14.8 ps from global route to extraction, 9.7 ps at the
+  99.9th percentile, and those within 4 ps of the margin at most 10.3 ps.
+* Shift hold is timed and repaired in a session of its own after global
+  route, with each clock gate's SE pin held at 0
+  (``runs/14_shift_hold.rst``), and reported on the final database.
+* ``make signoff`` runs the floorplan check, the pin check against the
+  release 1.0 table and the hold-cell report with the other own checks.
+
+The trials below ran the clock-tree and global-route stages on run 14's
+placement, beside each other and beside other jobs, at six or seven
+threads. Their figures are the flow's, at SS on estimated parasitics.
+
+=============================== ================================================
+Trial                           Result
+=============================== ================================================
+Leaves and two pad flavours     Skew 46.2 ps after the tree (run 14: 45.4 ps).
+(first form)                    A lockup latch 22 ps after its leaf was counted
+                                in its gate, so the leaf padding raised the
+                                gate's other leaves to it.
+Branch balance again at global  Skew at global route 44.6 ps before and 40.0
+route, pads only                (first trial) or 45.2 ps after (second). The
+                                late branches set the maximum and no pad moves
+                                them forward. The repair after it stopped with
+                                EST-0104 (inconsistent parasitics state), with
+                                incremental routing and with a full reroute
+                                after the edits alike. Dropped.
+Input-capture branches 12 ps    Port registers 27.5 ps from the mean after the
+early                           tree, against the 30 ps window. Dropped before
+                                global route.
+Mean limit 350 ps in place of   Same target (344 ps) and skew (44.4 ps): the
+345 ps                          limit did not bind.
+=============================== ================================================
+
+5 Flow results
+==============
+
+Run 15 repeated run 14 through placement. The figures below come from the
+flow's own reports and logs, with estimated parasitics.
+
+=============================== ======================== ========================
+Figure                          Run 15                   Run 14
+=============================== ======================== ========================
+clk at SS after the tree,       348.9 / 44.4 ps          341.7 / 45.4 ps
+mean / skew (balance report)
+clk at FF after the tree        210.0 / 30.9 ps          205.9 / 28.9 ps
+Clock pad buffers               339 (255 SLVT, 84 LVT)   288 (LVT)
+SRAM clocks at FF after the     206.4 to 233.6 ps        193.8 to 219.9 ps
+tree
+Clock tree, hold cells          0                        1,827
+Global route, hold endpoints    4,353 (13 ps)            2,587 (13 ps)
+Global route, hold cells        4,493, and 20 in the     2,401
+                                shift session
+Global route, after repair      met at SS and FF,        met at SS and FF,
+                                +11.1 ps, 18,042 um2     +12.8 ps, 18,010 um2
+                                (61%)                    (61%)
+Global route, wire length       690,394 um, no overflow  694,446 um, no overflow
+Shift hold after global route   +10.9 ps, repaired to    not timed in the flow
+(FF, all 13,605 scan inputs)    +13.0 ps
+=============================== ======================== ========================
+
+The repair's own message gave 3,348 hold buffers at global route, and the
+database holds 4,493 delay cells, so the cells are counted in the database
+throughout this record. The same message had given 3,403 for the trial of
+run 14's section 2, whose database holds 4,130.
+
+Run 15's hold cells by class, against run 14's:
+
+======================== ============ ============
+Class                    Run 15       Run 14
+======================== ============ ============
+Input port               1,089        998
+SRAM input               688          430
+Scan hop, same leaf      4            4
+Scan hop, same gate      163          152
+Scan hop, other gate     351          457
+Lane sum into u_solve    152          111
+Register, other gate     2,060        2,062
+Register, same gate      6            14
+All                      4,513        4,228
+======================== ============ ============
+
+One repair after global route did not save cells. The register paths
+between gates need as many as before, since the tree's skew did not fall.
+The SRAMs hang on the register tree above a leaf, and the tree stage's
+higher target (344 ps against 337 ps) removed fewer delay buffers above
+them, so they were clocked 14 ps later at FF than in run 14 while the
+registers' mean moved 4 ps. Their inputs took 258 more cells. The input
+ports took 91 more for the same reason. The scan hops between gates took
+106 fewer.

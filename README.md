@@ -139,8 +139,12 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   cannot stand: the design check refuses a bench that reaches inside the
   design (`bench/inside`), and the mutants check simulates a flattened
   netlist without the lane and bridge hierarchy.
-- CI took 1,524 s at the last landing against the aim of 20 minutes. Its
-  floor is the flow to global placement (CI time record in `runs/`).
+- CI takes 2,024 s (`make ci` at 096dca6 on this machine's 15 threads,
+  `runs/10_ci_time.rst`) against the aim of 20 minutes. Its floor is global
+  placement of about 80,000 cells, which ran 1,272 to 1,406 s, mostly on
+  one thread, and waits for synthesis (285 s) and the power grid stage
+  (124 s). Only a shorter placement, one the flow does not build, would
+  bring CI under 20 minutes.
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 4:
   VDD 3.78%, VSS 5.81%). The integration notes give both figures.
@@ -155,12 +159,13 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | model and own-check tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, the floorplan check on that placement and `signoff run --early` on it |
+| `make ci` | model and own-check tests beside `signoff run --only lock,design,bench,coverage,mutants` and the flow through global placement and scan stitching, then the floorplan check on that placement and `signoff run --early` on it |
 | `make flow` | synthesis through detailed placement, with pictures and the floorplan check |
 | `make signoff` | every stage to GDS and the views, then the own checks and `signoff run signoff/ddb_channel.toml` side by side. The ECO stage swaps LVT and SLVT flavours only (`ECO_MODE=repair` adds buffers and resizes, then reroutes the changed nets and those blocking a changed cell's pins with every other wire held, `ECO_MODE="repair swap"` runs both in turn, `ECO_SKIP=1` passes the routed database through) |
-| `make own-checks` | floorplan check on the placement, scan shift, four-state reset run, SLVT share, accumulator-loop report, view check and pin check on the final database |
+| `make own-checks` | floorplan check on the placement, then on the final database the accumulator-loop report, the hold-cell report, scan shift, four-state reset run, SLVT share, view check and pin check |
 | `make accumulator-slack` | setup slack of every lane's accumulator loops at SS, with the table `build/flow/reports/accumulator_loops.rst` for the run record |
 | `make check-views` | LEF outline and pin edges, and the late and early Liberty views of each corner timed as a black box against the port budgets and the flat block |
+| `make hold-cells` | hold delay cells of the build by the path they mend and the stage that added them, `build/flow/reports/hold_cells.rpt` |
 | `make check-pins` | outline, every pin's layer, edge and position, and every port budget of the views' LEF and SDC against the release 1.0 table, printing each difference |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
 
