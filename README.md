@@ -101,8 +101,9 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   utilization after routing against the aim of 60%. The 13 ps margin at
   global route added 1,140 cells over run 13. A trial at global route on
   run 13's placement with the clock-tree stage's hold repair dropped and
-  one repair at 13 ps after global route needed 3,403 cells in all (record
-  of run 14, section 2); it has not been routed.
+  one repair at 13 ps after global route left 4,130 cells in all (record of
+  run 14, section 2, corrected: the 3,403 first given there was the
+  repair's own message, which undercounts).
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
 - The view check passes on run 14, but `img_ready` meets its budget through
