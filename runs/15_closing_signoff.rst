@@ -176,3 +176,53 @@ them, so they were clocked 14 ps later at FF than in run 14 while the
 registers' mean moved 4 ps. Their inputs took 258 more cells. The input
 ports took 91 more for the same reason. The scan hops between gates took
 106 fewer.
+
+6 Detailed route and sign-off
+=============================
+
+Detailed routing started at 03:24 UTC and was in its fourth optimization
+pass (1,841 violations after the third) when this record was written. Its
+result, the ECO stage, the final database, the views, the own checks and
+the sign-off run are not in this record yet.
+
+7 Trials for the next attempt
+=============================
+
+Three changes were judged on run 14's placement after run 15's global route,
+at three threads beside its detailed route. They are on the main branch
+after 8a9f720 and have not run to a routed layout.
+
+* Each SRAM hangs two buffers higher in the tree than the net above its
+  nearest ungated leaf. Run 15's SRAMs were clocked up to 22 ps after the
+  mean register at FF, and their setup slack was +238.8 ps at SS in run 13.
+* Branches that mostly capture inputs aim early, 8 ps in the first trial and
+  5 ps in the second. Their registers came to 29.6 ps from the mean with 8
+  ps, too near the 30 ps window, and 15.4 ps with 5 ps.
+* Branches still later than the target by over 6 ps after the pads take
+  SLVT clock cells from their entry down (same footprint, nothing moves),
+  and a last pass pads what that overshoots.
+
+=============================== ============== ============== ==============
+Figure (flow, estimated)        Run 15         Trial 4        Trial 5
+=============================== ============== ============== ==============
+SRAMs two buffers higher        no             yes            yes
+Input-capture branches early    no             8 ps           5 ps
+Late branches in SLVT           no             no             yes (70
+                                                              branches, 754
+                                                              cells)
+clk at SS after the tree,       348.9 / 44.4   348.6 / 55.1   342.6 / 31.9
+mean / skew (ps)
+clk at FF after the tree        210.0 / 30.9   209.9 / 34.4   208.2 / 23.5
+Port registers, worst offset    14.6 ps        29.6 ps        15.4 ps
+SRAM clocks at FF               206 to 234 ps  185 to 228 ps  173 to 215 ps
+Hold endpoints at global route  4,353          4,231          not yet
+Hold delay cells                4,513          3,811          not yet
+Setup at global route           +11.1 ps       +5.6 ps        not yet
+Utilization at global route     61%            61%            not yet
+=============================== ============== ============== ==============
+
+Trial 4's hold cells by class were 691 on input ports (run 15: 1,089), 361
+on SRAM inputs (688), 358 on scan hops between gates (351), 134 on lane
+sums (152) and 2,076 on registers behind other gates (2,060). The first two
+fell at their cause, and the largest class did not move with the skew
+unchanged.

@@ -59,3 +59,5 @@ extraction after detailed route, hold at FF).
   database),
   and ``14_eco_repair_fixture.rst`` (the repair ECO at full size on a test
   fixture made from run 14)
+* Run 15: ``15_closing_signoff.rst`` (hold delay cells and clock skew by
+  cause, the first attempt at release 1.1, and the trials for the second)

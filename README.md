@@ -14,13 +14,24 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
 ## Status
 
-Signed off. Run 14, one `make signoff NUM_CORES=8 ROUTE_CORES=12` from a
-clean checkout of commit b4a087f (moved to ca5e04b during detailed routing,
-which only removes the slack row from `signoff/pending`), ended in SIGNOFF
-PASS at `ddb_channel` with 29 checks passed and 5 not applicable, in both
-modes at every corner, and every own check passed. Release 1.0 is that
-build: `signoff run signoff/ddb_channel.toml --release` on it, from a clean
-clone of ca5e04b, also gave SIGNOFF PASS (29 passed, 5 not applicable). Figures come from run 14 unless a run is named.
+Release 1.0 is signed off. Run 14, one `make signoff NUM_CORES=8
+ROUTE_CORES=12` from a clean checkout of commit b4a087f (moved to ca5e04b
+during detailed routing, which only removes the slack row from
+`signoff/pending`), ended in SIGNOFF PASS at `ddb_channel` with 29 checks
+passed and 5 not applicable, in both modes at every corner, and every own
+check passed. Release 1.0 is that build: `signoff run
+signoff/ddb_channel.toml --release` on it, from a clean clone of ca5e04b,
+also gave SIGNOFF PASS (29 passed, 5 not applicable). Figures come from
+run 14 unless a run is named.
+
+Release 1.1 (hold, area and skew recovery at the released outline and pins)
+is not reached. Its first attempt, run 15, is one clean `make signoff` of
+8a9f720 (record `runs/15_closing_signoff.rst`), which was in detailed routing when this was written. Its global
+route needed 4,513 hold delay cells, more than run 14's 4,228, with the
+same skew after the tree (44.4 ps at SS, estimated), so it cannot meet the
+release's aims. The changes for the second attempt are on this branch
+after 8a9f720 and were judged at the clock tree and global route only
+(run 15 record, section 7).
 
 ![Final layout, run 14](runs/img/14_final_layout.png)
 
@@ -90,20 +101,28 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
 
 ## Open
 
+- Release 1.1's aims are missed. Hold delay cells: run 14 has 4,228 and
+  run 15 4,513 at global route, against fewer than 3,000. Utilization after
+  routing: run 14 61.2% (61% at global route in run 15) against 60%. clk
+  skew at SS: run 14 55.3 ps against the specification's ceiling of 50 ps
+  and the plan's 30 ps aim. The causes are in the run 15 record: half of
+  the delay cells mend register paths between clock gates whose branches
+  arrive apart, a quarter mend input ports whose capture registers sit
+  after the mean arrival, and a tenth mend SRAM inputs clocked after the
+  registers. On run 14's placement the second attempt's changes gave 3,811
+  cells at global route with the SRAMs two buffers higher and the input
+  capture branches 8 ps early (trial 4), and 31.9 ps of skew after the tree
+  with late branches in SLVT clock cells (trial 5, estimated). Neither has
+  been routed.
 - `signoff run --record` on run 14 (beside the target's run and the release
   run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
-  the target's run, but ended in SIGNOFF FAIL: its routing check's
-  openroad was killed by the kernel for memory (signal 9, three sign-off
-  runs side by side), where the target's routing check passed.
-- clk skew at SS is 55.3 ps against the specification's ceiling of 50 ps
-  (mean 327.8 ps within its 350 ps), and above the plan's aim of 30 ps.
-- Hold delay cells: 4,228 against the aim of fewer than 3,000, and 61.2%
-  utilization after routing against the aim of 60%. The 13 ps margin at
-  global route added 1,140 cells over run 13. A trial at global route on
-  run 13's placement with the clock-tree stage's hold repair dropped and
-  one repair at 13 ps after global route left 4,130 cells in all (record of
-  run 14, section 2, corrected: the 3,403 first given there was the
-  repair's own message, which undercounts).
+  the target's run, but ended in SIGNOFF FAIL: its routing check's openroad
+  was killed by the kernel for memory (signal 9, three sign-off runs side
+  by side), where the target's routing check passed.
+- In run 15 the `hclk` lockup latch, clocked one buffer above its leaf,
+  comes 31 ps before the other `hclk` sinks at SS after the tree (skew 34.0
+  ps against 4.9 ps without it). No limit covers `hclk` skew, but the
+  integration notes report it.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
 - The view check passes on run 14, but `img_ready` meets its budget through
@@ -111,20 +130,21 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   the late derate on the clock path and the flat SDC gets the common-path
   credit to its reference register.
 - The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
-  fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF hold
-  misses mended with 101 cells and 609 nets rerouted, with 0 routing
-  violations by the router's count. Sign-off DRC on that result failed
-  (17 corner-to-corner spacings on M2 and M3 beside the rerouted nets, in
-  66 of 330 windows), so the mode is not fit for sign-off yet. Run 14 did
-  not need it.
+  fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF
+  hold misses mended with 101 cells and 609 nets rerouted, with 0 routing
+  violations by the router's count. Sign-off DRC on that result failed (17
+  corner-to-corner spacings on M2 and M3 beside the rerouted nets, in 66 of
+  330 windows), so the mode is not fit for sign-off yet. Runs 14 and 15
+  use the swap mode.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
   untimed when OpenROAD read the shift constraints. The flow now repairs
   and reports shift hold in a session of its own after global route and on
-  the final database, with each gate's SE pin held at 0 ahead of
-  the constraints. On run 14's database it times all 13,605 scan inputs and
-  gives +3.6 ps at FF, as sign-off does (`runs/14_shift_hold.rst`). The
-  flow with these sessions has not been run from a clean checkout.
+  the final database, with each gate's SE pin held at 0 ahead of the
+  constraints (`runs/14_shift_hold.rst`, `tests/icg_shift`). On run 14's
+  database it times all 13,605 scan inputs and gives +3.6 ps at FF, as
+  sign-off does. In run 15 it found +10.9 ps after global route and
+  repaired to 13.0 ps with 20 cells.
 - Two mutants survive that no port can show (18 and 105 in the sign-off's
   numbering). Mutant 18 drops the reset term of a lane's control clock-gate
   enable (`~stall | reset`). The lane's control registers then miss the
