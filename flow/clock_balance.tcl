@@ -243,6 +243,14 @@ proc no_pads {} {
   return $none
 }
 
+# A branch's own target, with its offset where it has one
+proc branch_target {target name} {
+  if {[dict exists $::branch_offsets $name]} {
+    return [expr {$target + [dict get $::branch_offsets $name]}]
+  }
+  return $target
+}
+
 # Predicted branch means for a target: a delay buffer goes where that brings
 # the latest branch below it nearer the target, and each branch then takes
 # the pads that bring it nearest the target.
@@ -260,7 +268,7 @@ proc plan_for_target {branches buffers target available} {
   }
   set pads {}
   dict for {name mean} $means {
-    lassign [pad_choice [expr {$target - $mean}] [dict get $available $name]] counts shift
+    lassign [pad_choice [expr {[branch_target $target $name] - $mean}] [dict get $available $name]] counts shift
     if {[tcl::mathop::+ {*}[lmap count [dict values $counts] {expr {abs($count)}}]]} {
       dict set pads $name $counts
       dict set means $name [expr {$mean + $shift}]
@@ -519,6 +527,40 @@ puts "CLOCK_BALANCE leaf_pads_changed $leaf_pads"
 balance_parasitics
 
 set branches [clock_branches $block $balance_clock $balance_scene]
+
+# Inputs have a hold budget of 0 ps from the mean arrival, so a late capture
+# branch needs delay cells on every bit (run 14: 998 cells on input ports).
+# Branches that mostly capture inputs aim early by this much, which keeps
+# their registers within the 30 ps port window.
+set balance_input_offset_ps -5.0
+set timed_inputs {}
+foreach port [all_inputs] {
+  if {[regexp {^(clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in)} [get_full_name $port]]} continue
+  lappend timed_inputs $port
+}
+set capture [dict create]
+foreach pin [get_fanout -from $timed_inputs -flat -endpoints_only -trace_arcs enabled] {
+  if {[get_property $pin is_port]} continue
+  dict set capture [get_full_name [get_cells -of_objects $pin]] 1
+}
+set branch_capture [dict create]
+foreach pin [clock_sinks $balance_clock] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [tree_chain [[$inst findITerm [get_property $pin lib_pin_name]] getNet] $balance_clock] chain inputs
+  set name [[lindex $chain [expr {max(0, [lsearch -exact $inputs CLK])}]] getName]
+  dict incr branch_capture $name 0
+  if {[dict exists $capture [get_full_name [get_cells -of_objects $pin]]]} {
+    dict incr branch_capture $name
+  }
+}
+set branch_offsets [dict create]
+dict for {name branch} $branches {
+  if {[dict exists $branch_capture $name] && 2 * [dict get $branch_capture $name] > [dict get $branch sinks]} {
+    dict set branch_offsets $name $balance_input_offset_ps
+  }
+}
+puts "CLOCK_BALANCE input_capture_branches [dict size $branch_offsets] offset_ps $balance_input_offset_ps"
+
 set available [dict create]
 dict for {name branch} $branches {
   dict set available $name [pads_available $block $branch]
@@ -567,7 +609,7 @@ for {set pass 1} {$pass < $balance_passes} {incr pass} {
   measure_pad_steps $block $balance_clock $balance_scene
   set changed 0
   dict for {name branch} $measured {
-    lassign [pad_choice [expr {$target - [dict get $branch mean]}] [pads_available $block $branch]] counts shift
+    lassign [pad_choice [expr {[branch_target $target $name] - [dict get $branch mean]}] [pads_available $block $branch]] counts shift
     incr changed [apply_pads $block $branch $counts]
   }
   puts [format "CLOCK_BALANCE pass %d pad_steps_ps %s pad_buffers_changed %d" $pass \
@@ -575,6 +617,58 @@ for {set pass 1} {$pass < $balance_passes} {incr pass} {
   if {!$changed} break
 }
 edits_end
+
+# ----------------------------------------------------------------------------
+# Late branches in SLVT
+# ----------------------------------------------------------------------------
+
+# No pad brings a branch forward, so branches still later than the target
+# by more than balance_late_ps take SLVT clock cells from their entry down:
+# the gate or leaf buffer and every buffer below it. The flavours share a
+# footprint, so nothing moves. A last pass pads what this overshoots.
+set balance_late_ps 6.0
+proc branch_cells {head} {
+  set cells [list $head]
+  set nets [list [[$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      if {![string match BUF* [[$cell getMaster] getName]]} continue
+      lappend cells $cell
+      lappend nets [[$cell findITerm Y] getNet]
+    }
+  }
+  return $cells
+}
+
+balance_parasitics
+set measured [clock_branches $block $balance_clock $balance_scene]
+set swapped 0
+set late_branches 0
+dict for {name branch} $measured {
+  if {[dict get $branch mean] - [branch_target $target $name] <= $balance_late_ps} continue
+  incr late_branches
+  foreach cell [branch_cells [dict get $branch head]] {
+    set master [[$cell getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} continue
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master eq "NULL"} continue
+    $cell swapMaster $faster_master
+    incr swapped
+  }
+}
+puts "CLOCK_BALANCE late_branches $late_branches cells_to_slvt $swapped"
+balance_parasitics
+set measured [clock_branches $block $balance_clock $balance_scene]
+set changed 0
+dict for {name branch} $measured {
+  lassign [pad_choice [expr {[branch_target $target $name] - [dict get $branch mean]}] [pads_available $block $branch]] counts shift
+  incr changed [apply_pads $block $branch $counts]
+}
+edits_end
+puts "CLOCK_BALANCE late pass pad_buffers_changed $changed"
 
 # ----------------------------------------------------------------------------
 # Legalize and report

@@ -120,6 +120,11 @@ proc ungated_leaves {block source} {
 # driven from the net above the ungated leaf nearest that pin, so that it
 # adds no load to the registers' leaves. A leaf that feeds clock gates is
 # ahead of the registers behind them, so an SRAM hung there is clocked early.
+# Hung beside a leaf, run 15's SRAMs were clocked 22 ps after the mean
+# register at FF, and their inputs, which need about 50 ps of hold, took 688
+# delay cells. Their setup slack was +239 ps at SS in run 13, so each SRAM
+# hangs this many buffers higher in the tree.
+set sram_clock_rise 2
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves_of [dict create]
 foreach inst [$block getInsts] {
@@ -147,6 +152,11 @@ foreach inst [$block getInsts] {
     error "SRAM $name has no ungated leaf of [$source getName] to join"
   }
   set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_rise} {incr level} {
+    set driver [net_driver $parent]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
 
   regexp {u_sram_([a-z]+[0-9])} $name -> label
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$label]
