@@ -180,10 +180,16 @@ ports took 91 more for the same reason. The scan hops between gates took
 6 Detailed route and sign-off
 =============================
 
-Detailed routing started at 03:24 UTC and was in its fourth optimization
-pass (1,841 violations after the third) when this record was written. Its
-result, the ECO stage, the final database, the views, the own checks and
-the sign-off run are not in this record yet.
+Detailed routing started at 03:24 UTC and ended with 0 violations after
+its optimization passes and 27 stubborn-tile passes, in 2 h 04 min of its
+own time at a peak of 31.0 GB, with 548,421 um of wire and 847,592 vias
+(run 14: 2 h 09 min, 31.1 GB, 549,245 um, 847,111 vias). On the flow's
+extraction setup is met at SS with +9.5 ps (run 14: +23.0 ps) and hold is
+met at SS and FF. Utilization stands at 61% (18,044 um2 with the SRAMs).
+
+The ECO stage, the final database, the views, the own checks and the
+sign-off run had not ended when this record was written, and are not in
+it.
 
 7 Trials for the next attempt
 =============================

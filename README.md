@@ -26,7 +26,7 @@ run 14 unless a run is named.
 
 Release 1.1 (hold, area and skew recovery at the released outline and pins)
 is not reached. Its first attempt, run 15, is one clean `make signoff` of
-8a9f720 (record `runs/15_closing_signoff.rst`), which was in detailed routing when this was written. Its global
+8a9f720 (record `runs/15_closing_signoff.rst`). It routed with 0 violations and met setup (+9.5 ps at SS) and hold on the flow's extraction, and was in its ECO stage when this was written, ahead of the views, own checks and sign-off run. Its global
 route needed 4,513 hold delay cells, more than run 14's 4,228, with the
 same skew after the tree (44.4 ps at SS, estimated), so it cannot meet the
 release's aims. The changes for the second attempt are on this branch
