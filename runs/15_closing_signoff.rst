@@ -187,9 +187,27 @@ own time at a peak of 31.0 GB, with 548,421 um of wire and 847,592 vias
 extraction setup is met at SS with +9.5 ps (run 14: +23.0 ps) and hold is
 met at SS and FF. Utilization stands at 61% (18,044 um2 with the SRAMs).
 
-The ECO stage, the final database, the views, the own checks and the
-sign-off run had not ended when this record was written, and are not in
-it.
+The ECO stage found nothing to mend and passed the routed database
+through (``ECO none: no setup, hold, slew, load or fanout miss at either
+corner``). On the final database the flow's own figures are:
+
+=============================== ======================== ========================
+Figure (flow, extracted)        Run 15                   Run 14
+=============================== ======================== ========================
+Setup, SS                       +9.5 ps                  +23.0 ps
+Hold, SS and FF                 met                      met
+clk at SS, mean / skew          334.6 / 58.0 ps          327.8 / 55.3 ps
+clk at FF, mean / skew          203.0 / 41.1 ps          199.1 / 39.6 ps
+hclk at SS, mean / skew         79.7 / 33.0 ps           80.0 / 14.4 ps
+Port registers, worst offset    22.2 ps                  17.0 ps
+Shift hold, FF, worst           +1.0 ps                  not timed in the flow
+=============================== ======================== ========================
+
+The clk skew is 2.7 ps worse than run 14's and over the 50 ps ceiling. The
+``hclk`` figure is the lockup latch, now clocked one buffer above its leaf,
+about 30 ps ahead of the other ``hclk`` sinks. The views, the own checks
+and the sign-off run had not ended when this record was written, and are
+not in it.
 
 7 Trials for the next attempt
 =============================

@@ -26,7 +26,7 @@ run 14 unless a run is named.
 
 Release 1.1 (hold, area and skew recovery at the released outline and pins)
 is not reached. Its first attempt, run 15, is one clean `make signoff` of
-8a9f720 (record `runs/15_closing_signoff.rst`). It routed with 0 violations and met setup (+9.5 ps at SS) and hold on the flow's extraction, and was in its ECO stage when this was written, ahead of the views, own checks and sign-off run. Its global
+8a9f720 (record `runs/15_closing_signoff.rst`). It routed with 0 violations and met setup (+9.5 ps at SS) and hold on the flow's extraction, with 58.0 ps of clk skew at SS, and its views, own checks and sign-off run had not ended when this was written. Its global
 route needed 4,513 hold delay cells, more than run 14's 4,228, with the
 same skew after the tree (44.4 ps at SS, estimated), so it cannot meet the
 release's aims. The changes for the second attempt are on this branch
@@ -120,8 +120,8 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   was killed by the kernel for memory (signal 9, three sign-off runs side
   by side), where the target's routing check passed.
 - In run 15 the `hclk` lockup latch, clocked one buffer above its leaf,
-  comes 31 ps before the other `hclk` sinks at SS after the tree (skew 34.0
-  ps against 4.9 ps without it). No limit covers `hclk` skew, but the
+  comes about 30 ps before the other `hclk` sinks at SS (skew 33.0 ps on
+  the flow's extraction, run 14 14.4 ps). No limit covers `hclk` skew, but the
   integration notes report it.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
