@@ -239,14 +239,20 @@ mean / skew (ps)
 clk at FF after the tree        210.0 / 30.9   209.9 / 34.4   208.2 / 23.5
 Port registers, worst offset    14.6 ps        29.6 ps        15.4 ps
 SRAM clocks at FF               206 to 234 ps  185 to 228 ps  173 to 215 ps
-Hold endpoints at global route  4,353          4,231          not yet
-Hold delay cells                4,513          3,811          not yet
-Setup at global route           +11.1 ps       +5.6 ps        not yet
-Utilization at global route     61%            61%            not yet
+Hold endpoints at global route  4,353          4,231          3,661
+Hold delay cells                4,513          3,811          3,656
+Setup at global route           +11.1 ps       +5.6 ps        +7.4 ps
+Utilization at global route     61%            61%            61%
 =============================== ============== ============== ==============
 
 Trial 4's hold cells by class were 691 on input ports (run 15: 1,089), 361
 on SRAM inputs (688), 358 on scan hops between gates (351), 134 on lane
-sums (152) and 2,076 on registers behind other gates (2,060). The first two
-fell at their cause, and the largest class did not move with the skew
-unchanged.
+sums (152) and 2,076 on registers behind other gates (2,060). Trial 5's
+were 796, 288, 381, 126 and 1,897. The input and SRAM classes fell at their
+cause. The register class fell by only 163 although the skew after the
+tree fell from 44.4 to 31.9 ps, so most of those paths need a delay cell
+whatever the skew: with the 8 ps hold uncertainty of the SDC and the 13 ps
+repair margin, a register-to-register path at FF must take about 21 ps
+more than the flip-flop's hold time. The margin covers what global route
+misjudges, and a better estimate there, not the tree, is what would let it
+fall. Neither trial has been routed.

@@ -109,11 +109,12 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   the delay cells mend register paths between clock gates whose branches
   arrive apart, a quarter mend input ports whose capture registers sit
   after the mean arrival, and a tenth mend SRAM inputs clocked after the
-  registers. On run 14's placement the second attempt's changes gave 3,811
-  cells at global route with the SRAMs two buffers higher and the input
-  capture branches 8 ps early (trial 4), and 31.9 ps of skew after the tree
-  with late branches in SLVT clock cells (trial 5, estimated). Neither has
-  been routed.
+  registers. On run 14's placement the second attempt's changes (on main) gave
+  3,656 cells at global route and 31.9 ps of skew after the tree
+  (estimated) with the SRAMs two buffers higher, input-capture branches 5
+  ps early and late branches in SLVT clock cells (trial 5). The register
+  class barely fell with the skew: the 13 ps repair margin and the 8 ps
+  hold uncertainty set most of it. Neither trial has been routed.
 - `signoff run --record` on run 14 (beside the target's run and the release
   run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
   the target's run, but ended in SIGNOFF FAIL: its routing check's openroad
