@@ -205,9 +205,45 @@ Shift hold, FF, worst           +1.0 ps                  not timed in the flow
 
 The clk skew is 2.7 ps worse than run 14's and over the 50 ps ceiling. The
 ``hclk`` figure is the lockup latch, now clocked one buffer above its leaf,
-about 30 ps ahead of the other ``hclk`` sinks. The views, the own checks
-and the sign-off run had not ended when this record was written, and are
-not in it.
+about 30 ps ahead of the other ``hclk`` sinks. 
+The target's sign-off run (``signoff run signoff/ddb_channel.toml``, -j 8,
+both modes at every corner) ended in SIGNOFF PASS, and ``make signoff``
+exited 0 at 06:26 UTC, 5 h 07 min after the start, at a peak of 31.8 GB.
+
+::
+
+   SIGNOFF PASS ddb_channel: 29 passed; not applicable: frozen, antenna,
+         rebuilt, levels, faults
+
+=============================== ======================== ========================
+Figure (sign-off run)           Run 15                   Run 14
+=============================== ======================== ========================
+Setup slack, worst corner       +5.5 ps (SS)             +22.6 ps (SS)
+Hold slack, worst corner        +1.0 ps (FF)             +3.6 ps (FF)
+Hold slack at SS and TT         +18.9 ps, +7.8 ps        +14.9 ps, +7.9 ps
+clk latency and skew at SS      334.6 ps, 58.0 ps        327.8 ps, 55.3 ps
+Port skew                       22.2 ps                  17.0 ps
+Placed cells, cell area         80,612, 12,317 um2       80,258, 12,283 um2
+Utilization                     61.3%                    61.2%
+Wire length, vias               548,421 um, 847,592      549,246 um, 847,111
+Power (workload)                104.2 mW                 104.2 mW
+IR drop, worst rail             2.49% (17.5 mV)          2.50% (17.5 mV)
+Hold delay cells                4,513 (global route)     4,228
+=============================== ======================== ========================
+
+The worst hold end at FF is the same scan hop as in run 14,
+``u_solve/u_numerator1/.../partial_carry[8]`` to
+``u_thru/south_stage[219]/SI``, at +1.0 ps against +3.6 ps. It is the end
+that lost 14.8 ps from global route to extraction in run 14, the largest
+loss of any FF end and more than the 13 ps margin, so it keeps less than
+run 14's margin. Every own check of the target passed: floorplan check
+(116 passed), accumulator loops (worst +62.5 ps, lane 3 sum2), hold-cell
+report, scan shift (8 of 8 chains), reset run (0 unknown control samples),
+SLVT share (11.7% of 80,612 cells), view check and pin check (outline, 1,139
+pin shapes and 2,236 budgets as released). Through the slow views
+``img_ready`` meets its budget by 9.0 ps (flat +31.6 ps), 8.2 ps more than
+in run 14. ``signoff run --record`` and ``--release`` were not run on this
+build: it misses the release's aims and is not released.
 
 7 Trials for the next attempt
 =============================

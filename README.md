@@ -26,7 +26,7 @@ run 14 unless a run is named.
 
 Release 1.1 (hold, area and skew recovery at the released outline and pins)
 is not reached. Its first attempt, run 15, is one clean `make signoff` of
-8a9f720 (record `runs/15_closing_signoff.rst`). It routed with 0 violations and met setup (+9.5 ps at SS) and hold on the flow's extraction, with 58.0 ps of clk skew at SS, and its views, own checks and sign-off run had not ended when this was written. Its global
+8a9f720 (record `runs/15_closing_signoff.rst`). It ended in SIGNOFF PASS (29 passed, 5 not applicable) with every own check passing: setup +5.5 ps at SS, hold +1.0 ps at FF, clk 334.6 ps mean and 58.0 ps skew at SS, 61.3% utilization, 104.2 mW, and `img_ready` 9.0 ps inside its budget through the slow views (0.8 ps in run 14). It is not released. Its global
 route needed 4,513 hold delay cells, more than run 14's 4,228, with the
 same skew after the tree (44.4 ps at SS, estimated), so it cannot meet the
 release's aims. The changes for the second attempt are on this branch
