@@ -245,6 +245,12 @@ pin shapes and 2,236 budgets as released). Through the slow views
 in run 14. ``signoff run --record`` and ``--release`` were not run on this
 build: it misses the release's aims and is not released.
 
+The final layout (supply nets hidden, from the flow's
+``6_final.layout.png``, reduced) is shown below.
+
+.. image:: img/15_final_layout.png
+   :width: 100%
+
 7 Trials for the next attempt
 =============================
 
