@@ -35,6 +35,7 @@ extraction after detailed route, hold at FF).
 12 2026-12-24   3d5844e global route    0.0       0         0      0        n/a 17,894 (61%)
 13 2026-12-24   3e31c48 GDS, sign-off   +19.6     0         -0.5   0        0   17,785 (61%)
 14 2026-12-24   b4a087f GDS, sign-off   +22.6     0         +3.6   0        0   17,901 (61%)
+15 2026-12-25   8a9f720 GDS, sign-off   +5.5      0         +1.0   0        0   18,044 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
