@@ -35,7 +35,8 @@ extraction after detailed route, hold at FF).
 12 2026-12-24   3d5844e global route    0.0       0         0      0        n/a 17,894 (61%)
 13 2026-12-24   3e31c48 GDS, sign-off   +19.6     0         -0.5   0        0   17,785 (61%)
 14 2026-12-24   b4a087f GDS, sign-off   +22.6     0         +3.6   0        0   17,901 (61%)
-15 2026-12-25   8a9f720 GDS, sign-off   +5.5      0         +1.0   0        0   18,044 (61%)
+15 2026-12-25   8a9f720 GDS, sign-off   +5.5      0         +1.0   0        0   17,935 (61%)
+16 2026-12-25   8a3ed91 GDS, sign-off   +23.8     0         +1.4   0        0   17,848 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -62,3 +63,6 @@ extraction after detailed route, hold at FF).
   fixture made from run 14)
 * Run 15: ``15_closing_signoff.rst`` (hold delay cells and clock skew by
   cause, the first attempt at release 1.1, and the trials for the second)
+* Run 16: ``16_closing_signoff.rst`` (the second attempt at release 1.1,
+  with trials of the global-route estimate, the hold margin and power
+  recovery)

@@ -25,13 +25,18 @@ also gave SIGNOFF PASS (29 passed, 5 not applicable). Figures come from
 run 14 unless a run is named.
 
 Release 1.1 (hold, area and skew recovery at the released outline and pins)
-is not reached. Its first attempt, run 15, is one clean `make signoff` of
-8a9f720 (record `runs/15_closing_signoff.rst`). It ended in SIGNOFF PASS (29 passed, 5 not applicable) with every own check passing: setup +5.5 ps at SS, hold +1.0 ps at FF, clk 334.6 ps mean and 58.0 ps skew at SS, 61.3% utilization, 104.2 mW, and `img_ready` 9.0 ps inside its budget through the slow views (0.8 ps in run 14). It is not released. Its global
-route needed 4,513 hold delay cells, more than run 14's 4,228, with the
-same skew after the tree (44.4 ps at SS, estimated), so it cannot meet the
-release's aims. The changes for the second attempt are on this branch
-after 8a9f720 and were judged at the clock tree and global route only
-(run 15 record, section 7).
+is not reached after two attempts. The first, run 15 (one clean `make
+signoff` of 8a9f720, record `runs/15_closing_signoff.rst`), ended in SIGNOFF
+PASS with every own check passing, but with 4,513 hold delay cells, 58.0 ps
+of clk skew at SS and +1.0 ps of hold at FF. The second, run 16 (one clean
+`make signoff NUM_CORES=8 ROUTE_CORES=12` of 8a3ed91, record
+`runs/16_closing_signoff.rst`), ended in SIGNOFF PASS (29 passed, 5 not
+applicable) with setup +23.8 ps at SS, hold +1.4 ps at FF, clk 328.5 ps mean
+and 46.8 ps skew at SS, 61.0% utilization, 104.9 mW and 3,656 hold delay
+cells. Its view check failed (`img_ready` 0.3 ps over its budget through the
+slow views), so `make signoff` exited 2, and it is not released. The clk
+skew aim is met; the hold-cell, utilization and FF hold-margin aims are not
+(section Open).
 
 ![Final layout, run 14](runs/img/14_final_layout.png)
 
@@ -101,29 +106,35 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
 
 ## Open
 
-- Release 1.1's aims are missed. Hold delay cells: run 14 has 4,228 and
-  run 15 4,513 at global route, against fewer than 3,000. Utilization after
-  routing: run 14 61.2% (61% at global route in run 15) against 60%. clk
-  skew at SS: run 14 55.3 ps against the specification's ceiling of 50 ps
-  and the plan's 30 ps aim. The causes are in the run 15 record: half of
-  the delay cells mend register paths between clock gates whose branches
-  arrive apart, a quarter mend input ports whose capture registers sit
-  after the mean arrival, and a tenth mend SRAM inputs clocked after the
-  registers. On run 14's placement the second attempt's changes (on main) gave
-  3,656 cells at global route and 31.9 ps of skew after the tree
-  (estimated) with the SRAMs two buffers higher, input-capture branches 5
-  ps early and late branches in SLVT clock cells (trial 5). The register
-  class barely fell with the skew: the 13 ps repair margin and the 8 ps
-  hold uncertainty set most of it. Neither trial has been routed.
+- Release 1.1's aims after run 16: 3,656 hold delay cells against fewer
+  than 3,000 (run 14 4,228), 61.0% utilization against 60% (61.2%), hold
+  at FF +1.4 ps against run 14's +3.6 ps, clk skew 46.8 ps at SS (met; run
+  14 55.3 ps). The clock-tree changes of the second attempt cut the input,
+  SRAM and skew-driven cells at their cause. The register class between
+  clock gates (1,897 cells) follows the 13 ps repair margin at global route:
+  a trial at 9 ps on run 14's placement needed 2,422 cells in all
+  (17,831 um2, 60.6%), and 36 FF ends of run 15 lost more than 9 ps from
+  global route to extraction. A smaller margin therefore needs the repair
+  ECO after routing. Scaling the global-route parasitics by net class
+  removed the estimate's bias but not its tail (largest loss 12.7 ps), and
+  power recovery at global route cost 4.3 ps of setup for 90 um2 (run 16
+  record, section 3). The FF hold margin is set by one scan hop
+  (`partial_carry[8]` to `u_thru/south_stage[219]/SI`, shift mode) whose
+  clock loses more than the margin after extraction.
+- Run 16's view check fails: `img_ready`, driven from `control_reset_n`,
+  misses its budget through the slow view by 0.3 ps (flat +23.8 ps). The
+  flat SDC measures the output budget from the clock at its reference
+  register, which arrived 34 ps after the mean, and the view check from the
+  mean, and the flow's repair does not hold output paths to the latter.
 - `signoff run --record` on run 14 (beside the target's run and the release
   run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
   the target's run, but ended in SIGNOFF FAIL: its routing check's openroad
   was killed by the kernel for memory (signal 9, three sign-off runs side
   by side), where the target's routing check passed.
-- In run 15 the `hclk` lockup latch, clocked one buffer above its leaf,
-  comes about 30 ps before the other `hclk` sinks at SS (skew 33.0 ps on
-  the flow's extraction, run 14 14.4 ps). No limit covers `hclk` skew, but the
-  integration notes report it.
+- In runs 15 and 16 the `hclk` lockup latch, clocked one buffer above its
+  leaf, comes about 30 ps before the other `hclk` sinks at SS (skew 33.3 ps
+  in run 16 on the flow's extraction, run 14 14.4 ps). No limit covers
+  `hclk` skew, but the integration notes report it.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
 - The view check passes on run 14, but `img_ready` meets its budget through
