@@ -268,6 +268,6 @@ sign-off DRC. Utilization follows the delay cells (0.102 um2 each) and is
 * The hold margin at FF is set by one scan hop whose clock loses more from
   global route to extraction than the margin.
 * A routed database with the 9 ps margin was started on run 14's placement
-  at 12:09 UTC (ten router threads) as the input for the repair ECO's full
+  at 12:00 UTC (ten router threads) as the input for the repair ECO's full
   demonstration on real misses. It had not finished when this record was
   written.
