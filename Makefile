@@ -12,6 +12,7 @@ NUM_CORES   ?= 8
 ROUTE_CORES ?= 12
 ECO_SKIP    ?= 0
 ECO_MODE    ?= swap
+ECO_ROUNDS  ?= 5
 BUILD       ?= build/flow
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 
@@ -149,7 +150,7 @@ clean-flow:
 # Clock tree, routing and layout
 # ============================================================================
 
-.PHONY: cts grt route eco final final-image gds views signoff own-checks accumulator-slack hold-cells \
+.PHONY: cts grt route eco eco-rounds final final-image gds views signoff own-checks accumulator-slack hold-cells \
   scan-shift reset-xcheck slvt-share check-views check-pins
 
 cts:   $(BUILD)/6_1_cts.odb
@@ -160,7 +161,8 @@ final: $(BUILD)/6_final.odb
 gds:   $(BUILD)/6_final.gds
 
 CORNER_TCL := flow/corners.tcl flow/common.tcl
-ECO_TCL    := flow/eco_swap.tcl flow/eco_repair.tcl
+ECO_TCL    := flow/eco_common.tcl flow/eco_swap.tcl flow/eco_repair.tcl flow/eco_check.tcl \
+              flow/eco_round.tcl flow/eco_extract.tcl
 
 $(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
 	$(call content_stamp,$< flow/cts.tcl flow/stitch.tcl flow/restitch.tcl flow/clock_balance.tcl scripts/port_arrivals.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -172,7 +174,7 @@ $(STAMPS)/route.hash: $(BUILD)/6_2_grt.odb FORCE
 	$(call content_stamp,$< flow/route.tcl flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),)
 
 $(STAMPS)/eco.hash: $(BUILD)/6_3_route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl $(ECO_TCL) flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE))
+	$(call content_stamp,$< flow/eco.tcl $(ECO_TCL) flow/extract.tcl $(CORNER_TCL) $(SDC_ALL),ECO_SKIP=$(ECO_SKIP) ECO_MODE=$(ECO_MODE) ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(STAMPS)/finish.hash: $(BUILD)/6_4_eco.odb FORCE
 	$(call content_stamp,$< flow/finish.tcl flow/extract.tcl scripts/port_arrivals.tcl flow/shift_hold.tcl $(CORNER_TCL) $(SDC_ALL),)
@@ -200,15 +202,57 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 # held, and fails if routing violations or misses remain.
 # ECO_MODE="repair swap" runs both in turn, each in its own session, and only
 # the last writes 6_4_eco.odb.
+#
+# The router does not keep a new wire at corner spacing from held wiring, so
+# every route of the repair is followed by a spacing check in a session of
+# its own. Both nets of each marker that pairs a rerouted net with a held one
+# are routed again in the next round, with every other net held. The stage
+# fails when such markers remain after ECO_ROUNDS routes, the repair's first
+# route included. A database that changed after the first route is
+# extracted and timed again. The rounds write 6_4_eco_1.odb, 6_4_eco_2.odb
+# and so on, and the last is renamed once it passes.
+ECO_SESSION = NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) ECO_MODE="$(ECO_MODE)" ECO_STEP=$$step $(2) \
+  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/$(1).tcl 2>&1 | tee -a $(LOGS)/6_4_eco.log
+
+# Spacing rounds after the first route of the repair named (1)
+define ECO_SPACING_ROUNDS
+round=1; \
+while [ -f $(REPORTS)/$(1)_$$round.rerouted.rpt ]; do \
+  $(call ECO_SESSION,eco_check,ECO_CHECK=$(1)_$$round); \
+  if [ ! -s $(REPORTS)/$(1)_$$round.marked.rpt ]; then break; fi; \
+  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(LOGS)/6_4_eco.log; \
+    exit 1; \
+  fi; \
+  next=$$((round + 1)); \
+  $(call ECO_SESSION,eco_round,ECO_INPUT=$(1)_$$round ECO_OUTPUT=$(1)_$$next); \
+  round=$$next; \
+done; \
+if [ $$round -gt 1 ]; then $(call ECO_SESSION,eco_extract,ECO_OUTPUT=$(1)_$$round); fi; \
+mv $(BUILD)/$(1)_$$round.spef $(BUILD)/$(1).spef; \
+mv $(BUILD)/$(1)_$$round.odb $(BUILD)/$(1).odb
+endef
+
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
 	mkdir -p $(LOGS) $(REPORTS) && rm -f $(LOGS)/6_4_eco.log && input=6_3_route && \
 	for step in $(ECO_MODE); do \
 	  if [ $$step = $(lastword $(ECO_MODE)) ]; then output=6_4_eco; else output=6_4_eco_$$step; fi; \
-	  NUM_CORES=$(ROUTE_CORES) ECO_SKIP=$(ECO_SKIP) ECO_MODE="$(ECO_MODE)" ECO_STEP=$$step \
-	    ECO_INPUT=$$input ECO_OUTPUT=$$output \
-	    $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/eco.tcl 2>&1 | tee -a $(LOGS)/6_4_eco.log; \
+	  if [ $$step = repair ]; then \
+	    rm -f $(BUILD)/$${output}_[0-9]*.odb $(BUILD)/$${output}_[0-9]*.spef $(REPORTS)/$${output}_[0-9]*; \
+	    $(call ECO_SESSION,eco,ECO_INPUT=$$input ECO_OUTPUT=$${output}_1); \
+	    $(call ECO_SPACING_ROUNDS,$${output}); \
+	  else \
+	    $(call ECO_SESSION,eco,ECO_INPUT=$$input ECO_OUTPUT=$$output); \
+	  fi; \
 	  input=$$output; \
 	done
+
+# The spacing rounds alone, on a repair's first route already in the build
+# folder as 6_4_eco_1.odb with its spef and reports. That first route takes
+# about 40 minutes and 25 GB at full size.
+eco-rounds: ECO_MODE = repair
+eco-rounds:
+	mkdir -p $(LOGS) $(REPORTS) && step=repair && $(call ECO_SPACING_ROUNDS,6_4_eco)
 
 # Fill, the final database, its DEF and its netlist
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash

@@ -18,16 +18,16 @@
 # would block a changed cell's pins. Every other net keeps its wiring and
 # is held fixed during the route. The stage fails when routing violations
 # remain, when a net outside the route set changed, or when any miss
-# remains after the last mode.
+# remains after the last mode. This session writes the first route only.
+# The router misses some spacings to held wiring, so the make recipe then
+# checks the rerouted nets (eco_check.tcl) and routes the marked nets again
+# (eco_round.tcl), each in a session of its own.
 #
 # A database that meets timing at both corners passes through unchanged.
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
-
-proc eco_setting {name default} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set eco_modes  [eco_setting ECO_MODE swap]
 set eco_step   [eco_setting ECO_STEP $eco_modes]
@@ -63,31 +63,6 @@ foreach corner {slow fast} {
 report_corner_summary ${eco_output}_before
 
 set block [ord::get_db_block]
-
-proc misses {} {
-  set count 0
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      incr count [llength [find_timing_paths -scenes $corner -path_delay $side \
-        -group_path_count 1 -slack_max 0]]
-    }
-  }
-  return $count
-}
-
-# Pins over their slew, load or fanout limit. The fanout count crashes
-# OpenSTA unless a fanout report has run first, so one is run and dropped.
-proc electrical_counts {} {
-  sta::redirect_string_begin
-  report_check_types -max_fanout -violators
-  sta::redirect_string_end
-  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-}
-
-proc electrical_misses {} {
-  return [tcl::mathop::+ {*}[electrical_counts]]
-}
 
 # ECO_SKIP=1 passes the database through with its misses, for a run that
 # is to reach sign-off without the ECO's second detailed route.
