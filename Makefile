@@ -221,7 +221,7 @@ while [ -f $(REPORTS)/$(1)_$$round.rerouted.rpt ]; do \
   $(call ECO_SESSION,eco_check,ECO_CHECK=$(1)_$$round); \
   if [ ! -s $(REPORTS)/$(1)_$$round.marked.rpt ]; then break; fi; \
   if [ $$round -ge $(ECO_ROUNDS) ]; then \
-    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(LOGS)/6_4_eco.log; \
+    echo "ECO failed: spacing markers against held wiring remain after $$round of $(ECO_ROUNDS) routes" | tee -a $(LOGS)/6_4_eco.log; \
     exit 1; \
   fi; \
   next=$$((round + 1)); \
