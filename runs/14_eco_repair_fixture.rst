@@ -196,20 +196,178 @@ the three windows, where no check had looked, and one at (139.17,
 ``drt::check_drc`` the router reused the design that the check had read
 and skipped the held state.
 
-7 Not checked and open
+7 Spacing Check and Further Rounds
+==================================
+
+7.1 Design
+----------
+
+After every route of the repair, ``flow/eco_check.tcl`` reads the routed
+database, written before extraction, in a session of its own and runs
+``drt::check_drc`` over every shape of the round's route set. Each shape,
+grown by 200 nm, marks the 5 um tiles that it touches, the marked tiles
+of a row are joined into strips, and each strip is checked with a 300 nm
+margin so that a pair split by a strip edge is seen whole once. Markers
+whose sources name a net of the route set and a held signal net are the
+pairing markers. Both nets of each are written to
+``reports/6_4_eco_N.marked.rpt``, with a count by type and layer in
+``reports/6_4_eco_N.spacing.rpt``.
+
+``flow/eco_round.tcl`` then routes the marked nets, in a session of its
+own, with every other net held. The route sets of earlier rounds are held
+too. The rerouted half of each pair is routed again with its held partner,
+so the router sees both sides of the spacing that it missed, and the
+other rerouted nets had already passed the check against their
+neighbours. Routing the whole route set again would repeat the first
+round's 25 minutes and 25 GB and place 600 new wires beside held wiring
+once more. The check and the route alternate up to ``ECO_ROUNDS`` routes
+(5, the repair's own included), and the stage fails when pairing markers
+remain after the last. If the wiring changed after the first route,
+``flow/eco_extract.tcl`` extracts and times the last database again.
+
+A call of the checker costs about 6 s before it checks anything and
+then about 0.06 s per um2 at three threads (1 x 1 um 5.4 s, 10 x 10 um
+12.7 s, 20 x 20 um 29.1 s, 40 x 40 um 94.3 s, measured on the first
+route). The checker also reads every guide again for each call. A session that
+checked five boxes with the guides in place peaked at 9.6 GB, and the
+whole first check, with the guides cleared (the check never writes its
+database), at 6.3 GB.
+
+7.2 Marker types
+----------------
+
+The first route's route set covers 486 tiles of 5 um in 95 strips. The
+same 95 boxes were checked on the ECO's input database (``6_3_route.odb``
+of the fixture) and on the first route, with the counts below.
+
+========================== ====== ======== ======== =========
+Type                       Layer  Input    First    Pairing
+                                           route
+========================== ====== ======== ======== =========
+Corner Spacing             M2     6        41       35
+Corner Spacing             M3     12       70       58
+Corner Spacing             M4     1        1        0
+Lef58EolKeepOut            M2     74       80       0
+Lef58EolKeepOut            M3     62       69       6
+Lef58EolKeepOut            M4     2        5        3
+Lef58EolKeepOut            M5     12       12       0
+Lef58SpacingEndOfLine      M2     4        6        0
+Lef58SpacingEndOfLine      M3     8        11       2
+Lef58SpacingEndOfLine      M4     0        1        1
+Lef58SpacingEndOfLine      M5     4        4        0
+Metal Spacing              M2     19       19       0
+Metal Spacing              M3     14       14       0
+Metal Spacing              M5     4        4        0
+Min Width                  M2     2        2        0
+Min Width                  M3     5        5        0
+Min Width                  M4     2        2        0
+========================== ====== ======== ======== =========
+
+By type, layer and box, 222 of the first route's 346 markers were already
+in the input, and none of its 105 pairing markers was. The one pairing
+corner spacing of the input (``net11028`` against ``net10989`` on M3)
+went away with the reroute of ``net11028``. Corner spacing and the two
+end-of-line rules grew beside the rerouted nets, so the check chases
+those three types. Metal spacing and minimum width did not grow as
+pairing markers and are only counted.
+
+7.3 Rounds on the fixture
+-------------------------
+
+The rounds continued from the first route of section 5 (its database,
+extraction and route set, copied to ``6_4_eco_1``). ``make eco-rounds``
+runs the recipe's rounds alone. It ran check 1, and route 2 and check 2
+then ran by hand as the recipe's sessions (section 8). The table gives each
+session. Times are wall clock, memory is the peak resident size (GNU
+time), and every session ran while other flow runs shared the machine.
+
+================== ====================== ============================== =========== =======
+Session            Nets                   Result                         Time        Memory
+================== ====================== ============================== =========== =======
+Check 1, 3 threads 609 rerouted,          346 markers, 105 pairing       checker     6.3 GB
+                   95 strips              (93 corner spacing, 9 EOL      1,258 s
+                                          keep-out, 3 EOL spacing),
+                                          167 nets marked
+Route 2, 6 threads 167 routed,            0 violations (609, 53, 34,     30 min 43 s 19.4 GB
+                   81,345 held            2, 2, 0 by pass), 0 other nets
+                                          rewired, 0 guides lost
+Check 2, 3 threads 167 rerouted,          243 markers, 40 pairing        checker     4.9 GB
+                   86 strips              (39 corner spacing, 1 EOL      1,244 s
+                                          keep-out), 67 nets marked
+================== ====================== ============================== =========== =======
+
+Round 2 cut the pairing markers from 105 to 40, but the rounds did not
+converge within this session: the stage would go on to route 3 with 67
+nets, which was not run. Route 2 spent 8 min 27 s in pin access and
+19 min 5 s in the passes.
+The finish stage on its database (``make gds BUILD=build/r2``) timed it on
+its own extraction with no setup or hold miss at either corner (worst
+setup +22.7 ps at SS, shift hold +3.3 ps at FF).
+
+The first check reads:
+
+::
+
+   ECO check 6_4_eco_1: 609 rerouted nets, 486 tiles of 5 um in 95 strips
+   ECO check 6_4_eco_1: 346 markers, 105 pair rerouted and held nets
+     (Corner Spacing, Lef58EolKeepOut, Lef58SpacingEndOfLine), 167 nets
+     marked, checker 1258 s
+
+A round's route needs more memory than its few nets suggest. At three
+threads the round 2 route passed 12 GB (12.8 GB resident, 11.4 GB by the
+router's count) at 40% of its first pass and was stopped, and at one
+thread it passed 11.2 GB at 40% of the first pass after 55 minutes and was
+stopped as well. Pin access alone (3,493 pins of changed cells, but every
+instance pattern of the die) took 13 min at three threads. The router
+works over the whole die although only the marked nets are routed.
+
+7.4 Failure on a bad input
+--------------------------
+
+The first route with no further round allowed must fail the stage. ``make
+eco-rounds BUILD=build/fixture ROUTE_CORES=3 ECO_ROUNDS=1`` on the first
+route of section 5 ran the check (1,575 s, 6.3 GB) and stopped:
+
+::
+
+   ECO failed: spacing markers against held wiring remain after 1 routes
+   make: *** [Makefile:255: eco-rounds] Error 1
+
+make exited 2 and wrote no ``6_4_eco.odb``. The line now reads "after 1
+of 1 routes".
+
+A database that meets timing still passes through. ``make eco
+ECO_MODE=repair`` on a copy of the repaired fixture as ``6_3_route``
+printed ``ECO none`` and wrote ``6_4_eco.odb`` and ``6_4_eco.spef`` equal
+to their inputs (``cmp``), in 3 min 34 s and 2.8 GB.
+
+7.5 Sign-off DRC
+----------------
+
+Sign-off DRC on route 2 (pending at the time of writing).
+
+8 Not checked and open
 ======================
 
-- The repair mode is not yet fit for sign-off. Its result breaks M2.S.6
-  and M3.S.6 next to the rerouted nets while the stage reports 0 routing
-  violations and exits 0. The stage must at least find these itself, for
-  example with ``drt::check_drc`` in windows around the changed cells
-  after the held wiring is released, and route the held nets that the
-  markers pair with rerouted ones in a further round. Neither was tried in
-  this run.
-- The second and third routing rounds (held nets named in the router's
-  markers) did not run, since the first round ended with no violation.
-- The stage's failure on remaining violations or misses was not seen on a
-  bad input in this run. Run 13's stop is the only failure of the mode at
-  full size.
-- The peak of 24.97 GB is just over the 24 GB that a helper process may
-  take beside a full detailed route.
+- The whole stage did not run end to end. ``make eco ECO_MODE=repair``
+  from the fixture's input needs 25 GB for its first route, which could
+  not be given in this session. The make loop (``make eco-rounds``) ran
+  its first check and stopped on round 2's memory, and its failure path
+  was seen (section 7.4). Round 2 and check 2 then ran by hand as the
+  recipe's own sessions (``flow/eco_round.tcl`` and
+  ``flow/eco_check.tcl`` with the same settings), from the marked list
+  of the make run's check. ``flow/eco_extract.tcl`` did not run. Round 2
+  was timed by the finish stage's extraction instead.
+- A round's route is not small. 167 nets took 19.4 GB at six threads, and
+  over 12 GB at one and at three threads, because the router sweeps the
+  whole die and does pin access for every instance pattern. A stage with
+  several rounds needs the memory of a full detailed route.
+- The first route left 19 new markers at five places that pair no held
+  net (one corner spacing between two rerouted nets, and 18 end-of-line
+  and spacing markers that name one rerouted net alone). The check counts
+  them but does not chase them.
+- Sign-off DRC checks 66 of the die's 330 windows of 10 um, favouring
+  those with more wiring, and has no setting that checks them all.
+  Other draws (``--seed``) were not run.
+- More than two routes and the ``"repair swap"`` order with rounds were
+  not exercised.
