@@ -344,7 +344,17 @@ to their inputs (``cmp``), in 3 min 34 s and 2.8 GB.
 7.5 Sign-off DRC
 ----------------
 
-Sign-off DRC on route 2 (pending at the time of writing).
+Route 2's database was taken through the finish and GDS stages (``make
+gds BUILD=build/r2``, 7 min 22 s at three threads) and judged by
+``signoff run signoff/ddb_channel.toml --only drc -j 3``. Sign-off offers
+no setting that checks every window, so this is its widest single run
+(66 of 330 windows). The run had not ended when this record was written
+(started 11:59 UTC, 35 of 66 windows done at 12:19). In those 35 windows
+the deck's own reports held 5 M3.S.6 markers and 1 M2.S.6 marker, before
+sign-off's filtering of markers to their windows. Sign-off's verdict on
+route 2 is therefore not known, and with 40 pairing markers left after
+route 2 a failure is expected. Route 3 and its sign-off DRC are the next
+work.
 
 8 Not checked and open
 ======================
