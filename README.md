@@ -144,10 +144,16 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
 - The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
   fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF
   hold misses mended with 101 cells and 609 nets rerouted, with 0 routing
-  violations by the router's count. Sign-off DRC on that result failed (17
+  violations by the router's count, but sign-off DRC failed (17
   corner-to-corner spacings on M2 and M3 beside the rerouted nets, in 66 of
-  330 windows), so the mode is not fit for sign-off yet. Runs 14 and 15
-  use the swap mode.
+  330 windows). The mode now checks every rerouted net with the router's
+  checker in a session of its own and routes the nets of each corner-spacing
+  or end-of-line marker against held wiring again, up to `ECO_ROUNDS`
+  routes, and fails if such markers remain. On the fixture a second route
+  cut them from 105 to 40, so the rounds do not yet converge, and each
+  route needs close to a full route's memory (19.4 GB, 31 min at six
+  threads). The mode is not fit for sign-off, and runs 14 to 16 use the
+  swap mode.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
   untimed when OpenROAD read the shift constraints. The flow now repairs
