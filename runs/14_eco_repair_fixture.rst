@@ -348,13 +348,21 @@ Route 2's database was taken through the finish and GDS stages (``make
 gds BUILD=build/r2``, 7 min 22 s at three threads) and judged by
 ``signoff run signoff/ddb_channel.toml --only drc -j 3``. Sign-off offers
 no setting that checks every window, so this is its widest single run
-(66 of 330 windows). The run had not ended when this record was written
-(started 11:59 UTC, 35 of 66 windows done at 12:19). In those 35 windows
-the deck's own reports held 5 M3.S.6 markers and 1 M2.S.6 marker, before
-sign-off's filtering of markers to their windows. Sign-off's verdict on
-route 2 is therefore not known, and with 40 pairing markers left after
-route 2 a failure is expected. Route 3 and its sign-off DRC are the next
-work.
+(66 of 330 windows). A first run, started at 11:59 UTC, was stopped
+unfinished. A second run of the same command (``--out`` of its own,
+started at 12:23 UTC beside another flow run) ended after 1,735 s in
+failure, with 5 markers in place of route 1's 17:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 1735 s
+     fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (130.78, 10.63)
+     fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (155.98, 130.35),
+       (127.68, 7.96), (128.84, 7.96) and 1 more
+     note: the deck ran on 66 of the die's 330 windows; --seed draws others
+
+The rounds move toward a clean result but have not reached it in two
+routes. Route 3 and its sign-off DRC are the next work.
 
 8 Not checked and open
 ======================

@@ -150,7 +150,9 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   checker in a session of its own and routes the nets of each corner-spacing
   or end-of-line marker against held wiring again, up to `ECO_ROUNDS`
   routes, and fails if such markers remain. On the fixture a second route
-  cut them from 105 to 40, so the rounds do not yet converge, and each
+  cut them from 105 to 40 and sign-off DRC's corner spacings from 17 to 5
+  (1 M2.S.6, 4 M3.S.6, 66 of 330 windows), so the rounds do not yet
+  converge in two routes, and each
   route needs close to a full route's memory (19.4 GB, 31 min at six
   threads). The mode is not fit for sign-off, and runs 14 to 16 use the
   swap mode.
