@@ -61,6 +61,62 @@ proc read_tree_constraints {} {
   set_clock_wire_rc
 }
 
+# The SDC counts each output budget from a reference register's clock
+# arrival (at_mean_arrival), and the timer takes that register's own derated
+# arrival. The views and their check count it from the mean register
+# arrival as a plain latency, as a chip integrator reads the views. In
+# run 16 the reference left img_ready 34 ps more in the flat block than in
+# the views, so setup repair kept its launching flop at LVT and the slow
+# view missed the budget by 0.3 ps. For setup repair the outputs are
+# therefore budgeted as the view check does: late from the slow corner's
+# mean arrival and early from the fast corner's. The timer keeps one output
+# delay a pin and clock edge, so these replace the SDC's; read_tree_constraints
+# puts the SDC's back, and the flow calls it before hold repair. The views,
+# their check and sign-off read the SDC as it is.
+proc use_mean_output_budgets {} {
+  rename ::sta::set_output_delay_cmd ::flow_set_output_delay_cmd
+  set ::flow_referenced_outputs {}
+  proc ::sta::set_output_delay_cmd {pin edge clock clock_edge reference source network side add delay} {
+    if {$reference ne "NULL"} {
+      lappend ::flow_referenced_outputs [list $pin $edge $clock $clock_edge $side $delay]
+    }
+    ::flow_set_output_delay_cmd $pin $edge $clock $clock_edge $reference $source $network $side $add $delay
+  }
+  try {
+    read_tree_constraints
+  } finally {
+    rename ::sta::set_output_delay_cmd {}
+    rename ::flow_set_output_delay_cmd ::sta::set_output_delay_cmd
+  }
+  if {![llength $::flow_referenced_outputs]} {
+    error "use_mean_output_budgets: the SDC gave no output budget with a reference register"
+  }
+  set means {}
+  set counts {}
+  foreach record $::flow_referenced_outputs {
+    lassign $record pin edge clock clock_edge side delay
+    set name [sta::get_name $clock]
+    if {![dict exists $means $name]} {
+      foreach corner {slow fast} {
+        dict set means $name $corner [sta::time_ui_sta [mean_clock_arrival $name $corner]]
+      }
+    }
+    if {$side ni {max min}} {
+      error "use_mean_output_budgets: [sta::get_full_name $pin] has a $side output delay; the SDC sets -max and -min apart"
+    }
+    set corner [dict get {max slow min fast} $side]
+    set add [dict exists $counts $name [sta::get_full_name $pin]]
+    ::sta::set_output_delay_cmd $pin $edge $clock $clock_edge NULL 0 0 $side $add \
+      [expr {$delay - [dict get $means $name $corner]}]
+    dict set counts $name [sta::get_full_name $pin] 1
+  }
+  dict for {name corners} $means {
+    puts [format "FLOW: %d outputs of %s budgeted from its mean arrival, %.1f ps at slow and %.1f ps at fast" \
+      [dict size [dict get $counts $name]] $name \
+      [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+  }
+}
+
 proc load_corner_stage {input corners} {
   read_corner_libraries $corners
   read_db $input

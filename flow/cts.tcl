@@ -207,11 +207,14 @@ report_port_arrivals $report_dir/6_1_cts_before_repair.arrivals.rpt 30
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-# Setup only. Hold is repaired once, after global route, on the branches
-# balanced again there.
+# Setup only, with the outputs budgeted as the views are. Hold is repaired
+# once, after global route, on the branches balanced again there.
+use_mean_output_budgets
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
+read_tree_constraints
 
 # ----------------------------------------------------------------------------
 # Output and reports

@@ -43,8 +43,14 @@ report_corner_summary 6_2_grt_before_repair
 # from global route to extraction, 9.7 ps at the 99.9th percentile, and
 # those within 4 ps of that margin at most 10.3 ps. Slew and load keep 20%
 # back, as at placement.
+# Setup is repaired with the outputs budgeted as the views are, and hold
+# against the SDC's own budgets.
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
+use_mean_output_budgets
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+read_tree_constraints
+estimate_parasitics -global_routing
 repair_hold_with_delay_cells 13
 
 # Legalize the new and resized cells and reroute only their nets
