@@ -16,9 +16,10 @@ um (specification, section 5.10). Ports, registers and
 behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification.
 
-The measured figures in sections 4, 7, 8 and 9 come from run 14, one
-``make signoff`` from a clean checkout of commit b4a087f, whose sign-off run
-is described in its run record. A figure from another run names that run.
+The measured figures in sections 4, 7 and 8 come from run 17, release 1.1:
+one ``make signoff`` from a clean checkout of commit c482da0, whose sign-off
+run is described in its run record. Release 1.1 has the outline, pins and
+port budgets of release 1.0 (run 14). A figure from another run names that run.
 
 2 Views
 =======
@@ -221,28 +222,32 @@ hclk    east   2.5 ns      5.0 ns
 ======= ====== =========== ===========
 
 The chip balances its own tree against the insertion delays of the block,
-which the Liberty views carry. The insertion delays of run 14 are listed
+which the Liberty views carry. The insertion delays of run 17 are listed
 below, from the final stage's report on the extracted layout
 (``build/flow/reports/6_final.arrivals.rpt``). Minimum, mean and maximum are
 taken over every sink of the clock, and the skew is the maximum less the
 minimum. The last column is the largest distance of a port register's
-arrival from the mean, from the sign-off clocks check of run 14, over the
+arrival from the mean, from the sign-off clocks check of run 17, over the
 1,047 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
 count from that mean.
 
 ======= ====== ====== ======== ======== ======== ======== ==============
 Clock   Corner Sinks  Minimum  Mean     Maximum  Skew     Port registers
 ======= ====== ====== ======== ======== ======== ======== ==============
-clk     SS     13,520 301.2 ps 327.8 ps 356.5 ps 55.3 ps  17.2 ps
-clk     FF     13,520 181.2 ps 199.1 ps 220.7 ps 39.6 ps  11.1 ps
-hclk    SS     87     76.7 ps  80.0 ps  91.1 ps  14.4 ps  3.1 ps
-hclk    FF     87     43.2 ps  45.5 ps  52.4 ps  9.3 ps   2.3 ps
+clk     SS     13,520 304.3 ps 328.4 ps 351.2 ps 46.9 ps  16.0 ps
+clk     FF     13,520 184.4 ps 200.8 ps 220.7 ps 36.3 ps  12.5 ps
+hclk    SS     87     50.4 ps  80.4 ps  83.3 ps  33.0 ps  2.9 ps
+hclk    FF     87     28.0 ps  46.1 ps  48.3 ps  20.3 ps  2.2 ps
 ======= ====== ====== ======== ======== ======== ======== ==============
 
 The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew,
 and at most 350 ps and 50 ps at SS (GLANDON-DDB Channel Specification,
-section 6.1). In run 14 its mean at SS is within that bound and its skew
-5.3 ps beyond it.
+section 6.1). In run 17 both its mean and its skew at SS are within that
+bound (in release 1.0, run 14, the skew was 55.3 ps). The ``hclk`` skew
+comes from the scan lockup latch at the join of the two clocks' chains,
+which the records of runs 15 and 16 found clocked one buffer above its leaf
+and about 30 ps before the other ``hclk`` sinks at SS; run 17 has the same
+tree. The 78 ``hclk`` port registers lie within 2.9 ps of the mean at SS.
 
 5 Reset and start-up
 ====================
@@ -307,7 +312,7 @@ and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. Each scan flip-flop
 passes its data on inverted from QN, so a chain of odd length inverts.
 
-The chains of run 14 hold 13,605 flip-flops and two lockup latches. They are
+The chains of run 17 hold 13,605 flip-flops and two lockup latches. They are
 listed below with the length and inversion that ``make scan-shift`` found
 when it shifted each chain end to end on the final netlist. All eight
 passed, and the lengths equal those of the clock-tree stage's scan report
@@ -333,7 +338,7 @@ The longest chain sets a full load at 1,705 shift cycles.
 ===================
 
 The power figure is that of the sign-off power check on the final netlist of
-run 14, at the typical corner (0.7 V) with extracted parasitics. Its
+run 17, at the typical corner (0.7 V) with extracted parasitics. Its
 activity comes from the testbench run ``test=workload`` (GLANDON-DDB Channel
 Specification, section 8), simulated on that netlist in the func mode with
 ``clk`` at 0.89 ns and ``hclk`` at 2.5 ns. The run lasts 8,216 ns (9,231
@@ -346,36 +351,36 @@ out.
 The SRAMs account for 45.5 mW. Of this, 25.5 mW is the power of their
 typical Liberty view at the workload's activity, and 20 mW is the 2.5 mW for
 each SRAM that the specification assumes, which the sign-off adds to each
-instance. The figures of run 14 are listed below, with each group as the
+instance. The figures of run 17 are listed below, with each group as the
 power check reports it.
 
 ========================== ==================== ==============================
 Figure                     Value                Source
 ========================== ==================== ==============================
-Power, workload            104.2 mW             signoff power check, run 14
-Clock network              13.5 mW              signoff power check, run 14
-Sequential cells           19.0 mW              signoff power check, run 14
-Combinational cells        26.3 mW              signoff power check, run 14
-SRAMs, Liberty view        25.5 mW              signoff power check, run 14
+Power, workload            105.0 mW             signoff power check, run 17
+Clock network              14.4 mW              signoff power check, run 17
+Sequential cells           19.0 mW              signoff power check, run 17
+Combinational cells        26.2 mW              signoff power check, run 17
+SRAMs, Liberty view        25.5 mW              signoff power check, run 17
 SRAMs, assumed             2.5 mW each, 20 mW   specification
-Leakage, included above    1.2 mW               signoff power check, run 14
-Energy of the workload     856.4 nJ             signoff power check, run 14
-Static drop, VDD           1.70% (11.9 mV)      signoff ir check, run 14
-Static drop, VSS           2.50% (17.5 mV)      signoff ir check, run 14
+Leakage, included above    1.3 mW               signoff power check, run 17
+Energy of the workload     862.5 nJ             signoff power check, run 17
+Static drop, VDD           1.72% (12.0 mV)      signoff ir check, run 17
+Static drop, VSS           2.49% (17.5 mV)      signoff ir check, run 17
 ========================== ==================== ==============================
 
 The block's static drop is held to the specification's 3% per rail at that
 power, with ideal supplies at the feed points. Each rail is fed at bump sites
 on its M9 straps on a 50 um pitch, 12 sites for VDD and 13 for VSS. Each site
 is taken as a 16 um pad on the one M9 strap of its rail beneath it, fed at
-five points 4 um apart along the pad. In run 14 the worst drop lies at (68.1,
+five points 4 um apart along the pad. In run 17 the worst drop lies at (68.1,
 141.2) um on VDD, north of the last row of VDD sites, and at (107.6, 5.4) um
 on VSS, at the south edge below the first row of VSS sites. A chip that feeds
 the block more sparsely sees a larger drop. The chip's own drop up to the
 bumps adds to the block's, so the chip must budget the block's figure within
 its own limit.
 
-Runs 13 and 14 were not analysed with a single feed point a site. With one feed point a
+Runs 13 to 17 were not analysed with a single feed point a site. With one feed point a
 site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD, at the east edge 42
 um beyond the last VDD column, and 5.81% (40.7 mV) on VSS, at the south edge
 34 um below the first VSS row (signoff ir check, run 4, at 104.11 mW). A chip

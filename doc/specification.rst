@@ -856,3 +856,17 @@ gave SIGNOFF PASS. The figures of the release and the aims that it still
 misses (clk skew 55.3 ps at SS against 50 ps, 4,228 hold delay cells against
 3,000, 61.2% utilization against 60%) are given in the README and the run
 record.
+
+Release 1.1 of the channel is the build of run 17: one ``make signoff
+NUM_CORES=8 ROUTE_CORES=12`` from a clean checkout of commit c482da0. Its
+sign-off run gave SIGNOFF PASS at ``ddb_channel`` in both modes at every
+corner and every own check passed; ``signoff run --record`` alone on the
+same build gave SIGNOFF PASS and wrote the figures committed as ec48b87,
+and ``signoff run --release`` on the same build, from ec48b87, gave SIGNOFF
+PASS. Release 1.1 keeps the outline, every pin's layer, edge and position,
+the port names and budgets, the function and the bench of release 1.0. It
+meets the clk skew ceiling of section 6.1 (46.9 ps at SS, 328.4 ps mean) and
+is released with three aims missed after three attempts: 3,777 hold delay
+cells against fewer than 3,000, 61.1% routed utilization against 60%, and
++2.1 ps of hold at FF against release 1.0's +3.6 ps. Their best figures and
+what limits each are given in the README and the run record.

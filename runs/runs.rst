@@ -66,3 +66,6 @@ extraction after detailed route, hold at FF).
 * Run 16: ``16_closing_signoff.rst`` (the second attempt at release 1.1,
   with trials of the global-route estimate, the hold margin and power
   recovery)
+* Run 17: ``17_closing_signoff.rst``, with ``17_accumulator_loops.rst``
+  (release 1.1: the third attempt, signed off with three aims listed as
+  missed, and the repair ECO on a run 17 fixture)

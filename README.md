@@ -14,63 +14,63 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
 ## Status
 
-Release 1.0 is signed off. Run 14, one `make signoff NUM_CORES=8
-ROUTE_CORES=12` from a clean checkout of commit b4a087f (moved to ca5e04b
-during detailed routing, which only removes the slack row from
-`signoff/pending`), ended in SIGNOFF PASS at `ddb_channel` with 29 checks
-passed and 5 not applicable, in both modes at every corner, and every own
-check passed. Release 1.0 is that build: `signoff run
-signoff/ddb_channel.toml --release` on it, from a clean clone of ca5e04b,
-also gave SIGNOFF PASS (29 passed, 5 not applicable). Figures come from
-run 14 unless a run is named.
+Release 1.1 is signed off. Run 17, one `make signoff NUM_CORES=8
+ROUTE_CORES=12` from a clean checkout of commit c482da0 (record
+`runs/17_closing_signoff.rst`), ended in SIGNOFF PASS at `ddb_channel` with
+29 checks passed and 5 not applicable, in both modes at every corner, and
+every own check passed. `signoff run --record` then ran alone on that build
+(SIGNOFF PASS, 28 passed) and wrote `runs/signoff.csv` (commit ec48b87,
+which changes only that file), and `signoff run --release` on the same
+build, from a clean clone of ec48b87, gave SIGNOFF PASS (29 passed, 5 not
+applicable). Release 1.1 has the outline, pins, port budgets, function and
+bench of release 1.0 (pin check against the release 1.0 table).
 
-Release 1.1 (hold, area and skew recovery at the released outline and pins)
-is not reached after two attempts. The first, run 15 (one clean `make
-signoff` of 8a9f720, record `runs/15_closing_signoff.rst`), ended in SIGNOFF
-PASS with every own check passing, but with 4,513 hold delay cells, 58.0 ps
-of clk skew at SS and +1.0 ps of hold at FF. The second, run 16 (one clean
-`make signoff NUM_CORES=8 ROUTE_CORES=12` of 8a3ed91, record
-`runs/16_closing_signoff.rst`), ended in SIGNOFF PASS (29 passed, 5 not
-applicable) with setup +23.8 ps at SS, hold +1.4 ps at FF, clk 328.5 ps mean
-and 46.8 ps skew at SS, 61.0% utilization, 104.9 mW and 3,656 hold delay
-cells. Its view check failed (`img_ready` 0.3 ps over its budget through the
-slow views), so `make signoff` exited 2, and it is not released. The clk
-skew aim is met; the hold-cell, utilization and FF hold-margin aims are not
-(section Open).
+Release 1.1 meets the clk skew aim (46.9 ps at SS against the 50 ps
+ceiling; release 1.0 55.3 ps) and is released with three aims still missed
+after three attempts (runs 15, 16 and 17), each listed under Open with its
+best figure and what limits it: 3,777 hold delay cells against fewer than
+3,000 (best 3,656 in run 16), 61.1% routed utilization against 60% (best
+61.0%), and hold at FF +2.1 ps against release 1.0's +3.6 ps.
 
-![Final layout, run 14](runs/img/14_final_layout.png)
+Release 1.0 is run 14, one `make signoff` of b4a087f judged at ca5e04b,
+record `runs/14_closing_signoff.rst`. Figures below name their run; the
+README's figures come from commits c482da0 (run 17) and b4a087f (run 14).
+
+![Final layout, run 17](runs/img/17_final_layout.png)
 
 ## Targets and results
 
-Every figure below is run 14's: one `make signoff NUM_CORES=8
-ROUTE_CORES=12` from a clean checkout of b4a087f, judged at ca5e04b (which
-changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
+Run 17 is release 1.1 (a clean `make signoff NUM_CORES=8 ROUTE_CORES=12`
+of c482da0, record `runs/17_closing_signoff.rst`); run 14 is release 1.0 (a
+clean `make signoff NUM_CORES=8 ROUTE_CORES=12` of b4a087f, judged at
+ca5e04b, record `runs/14_closing_signoff.rst`).
 
-| Target | Specification | Measured, run 14 | Source |
-|---|---|---|---|
-| Throughput | 1000 pixels per kcycle | 1000 | signoff bench check, `test=workload` |
-| Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +22.6 ps, routed and extracted | signoff slack check |
-| Setup at TT and FF | >= 0 | +121.5 ps, +178.1 ps | signoff slack check |
-| Hold at every corner, both modes | >= 0 | +3.6 ps worst (FF; +7.9 at TT, +14.9 at SS) | signoff slack check |
-| Fabric clock | 2.5 ns | no failing path | signoff slack check |
-| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 327.8 ps mean, 55.3 (over the 50 ps ceiling) ps skew | signoff clocks check and `6_final.arrivals.rpt` |
-| Port registers from the mean arrival | within 30 ps | 17.0 ps | signoff clocks check |
-| Clock slew | at most 60 ps | 47.0 ps | signoff clocks check |
-| Slew and load at every corner | 320 ps, library load | 0 misses | signoff electrical check |
-| Accumulator-loop slack per lane | reported | worst +52.0 ps (lane 3 sum1), table `runs/14_accumulator_loops.rst` | `make accumulator-slack` |
-| SLVT share | at most 25% | 11.5% of 80,258 cells | `make slvt-share` |
-| Outline | 3:2, long edges north and south, frozen | 215.460 x 143.640 um | signoff goals check |
-| Utilization after routing | at most 60% (aim) | 61.2% (12,283 um2 cells and 5,618 um2 SRAMs) | signoff placement check |
-| Cells | 53,000 planned, 106,000 ceiling | 73,490 at synthesis, 80,258 placed (fillers excluded) | signoff size and placement checks |
-| Hold delay cells | fewer than 3,000 (aim) | 4,228 (1,827 at the clock tree, 2,401 at global route) | flow logs |
-| Static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.50% (17.5 mV), each bump fed along its 16 um pad | signoff ir check |
-| Power, workload | reported | 104.2 mW | signoff power check |
-| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only, 0 DRC violations | signoff routing and drc checks |
-| Coverage | 90% lines and branches | 100% lines, 98.9% branches | signoff coverage check |
-| Mutants | 85% of all, 70% of control | 96.7% and 95.0% (survivors 18 and 105) | signoff mutants check |
-| Scan | eight chains, shift through each | 8 of 8 chains shifted (1,698 to 1,705 flip-flops) | `make scan-shift` |
-| Reset | no unknown control output after reset | 0 unknown control samples | `make reset-xcheck` |
+| Target | Specification | Release 1.1, run 17 | Release 1.0, run 14 | Source |
+|---|---|---|---|---|
+| Throughput | 1000 pixels per kcycle | 1000 | 1000 | signoff bench check, `test=workload` |
+| Results bit-exact against the model | every record | 12 of 12 bench runs pass | 12 of 12 bench runs pass | signoff bench check |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +26.6 ps, routed and extracted | +22.6 ps | signoff slack check |
+| Setup at TT and FF | >= 0 | +137.9 ps, +202.5 ps | +121.5 ps, +178.1 ps | signoff slack check |
+| Hold at every corner, both modes | >= 0 | +2.1 ps worst (FF; +7.3 at TT, +14.4 at SS) | +3.6 ps (FF; +7.9 at TT, +14.9 at SS) | signoff slack check |
+| Fabric clock | 2.5 ns | no failing path | no failing path | signoff slack check |
+| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 328.4 ps mean, 46.9 ps skew | 327.8 ps mean, 55.3 ps skew (over the ceiling) | signoff clocks check and `6_final.arrivals.rpt` |
+| Port registers from the mean arrival | within 30 ps | 16.0 ps | 17.0 ps | signoff clocks check |
+| Clock slew | at most 60 ps | 45.4 ps | 47.0 ps | signoff clocks check |
+| Slew and load at every corner | 320 ps, library load | 0 misses | 0 misses | signoff electrical check |
+| Accumulator-loop slack per lane | reported | worst +54.0 ps (lane 3 sum2), `runs/17_accumulator_loops.rst` | worst +52.0 ps (lane 3 sum1), `runs/14_accumulator_loops.rst` | `make accumulator-slack` |
+| SLVT share | at most 25% | 12.8% of 79,878 cells | 11.5% of 80,258 cells | `make slvt-share` |
+| Outline | 3:2, long edges north and south, frozen | 215.460 x 143.640 um | 215.460 x 143.640 um | signoff goals check, `make check-pins` |
+| Utilization after routing | at most 60% (aim) | 61.1% (12,243 um2 cells and 5,618 um2 SRAMs), aim missed | 61.2% (12,283 um2), aim missed | signoff placement check |
+| Cells | 53,000 planned, 106,000 ceiling | 73,490 at synthesis, 79,878 placed (fillers excluded) | 73,490, 80,258 | signoff size and placement checks |
+| Hold delay cells | fewer than 3,000 (aim) | 3,777 (all at global route), aim missed | 4,228 (1,827 at the clock tree, 2,401 at global route) | `make hold-cells` |
+| Static IR drop | at most 3% per rail | VDD 1.72%, VSS 2.49% (17.5 mV), each bump fed along its 16 um pad | VDD 1.70%, VSS 2.50% (17.5 mV) | signoff ir check |
+| Power, workload | reported | 105.0 mW | 104.2 mW | signoff power check |
+| Signal layers | M1 to M7 | M2 to M7 routed, M1 pin access only, 0 DRC violations | the same | signoff routing and drc checks |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines, 98.9% branches | signoff coverage check |
+| Mutants | 85% of all, 70% of control | 96.7% and 95.0% (survivors 18 and 105) | 96.7% and 95.0% | signoff mutants check |
+| Scan | eight chains, shift through each | 8 of 8 chains shifted (1,698 to 1,705 flip-flops) | 8 of 8 | `make scan-shift` |
+| Reset | no unknown control output after reset | 0 unknown control samples | 0 | `make reset-xcheck` |
+| Views against the flat block | own check: within 8 ps of the flat block | pass; `img_ready` 58.5 ps of margin through the slow view | pass; `img_ready` 0.8 ps | `make check-views` |
 
 ## Closed
 
@@ -89,6 +89,19 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   clock tree, regional clock gates, the clk pin on the north edge, repair at
   both corners, global route without overflow, detailed route with 0
   violations, the ECO stage, fill, GDS and hand-off views.
+- Release 1.1: SIGNOFF PASS at `ddb_channel` from one clean `make signoff`
+  of c482da0 (run 17, record `runs/17_closing_signoff.rst`), every own
+  check passing, then `--record` alone and `--release` on the same build,
+  both SIGNOFF PASS. The clk skew at SS is within its 50 ps ceiling
+  (46.9 ps), from the clock-tree changes of run 16 (SRAM clock pins hung
+  higher, input-heavy branches aimed early, SLVT clock cells on late
+  branches). The setup repair at the tree and at global route budgets every
+  output from the mean register arrival, as the views and their check do,
+  so `img_ready` meets its budget through the slow view with 58.5 ps
+  (release 1.0: 0.8 ps; run 16 missed by 0.3 ps). The record run ran
+  alone and passed, so `runs/signoff.csv` comes from a passing run (run
+  14's record run, beside two other sign-off runs, was killed for memory in
+  its routing check).
 - SIGNOFF PASS at `ddb_channel` from one `make signoff` of a clean checkout (run 14, record `runs/14_closing_signoff.rst`): setup, hold, slew and load met in both modes at every corner, rtl and equiv proofs, bench, gate-level simulation, coverage, mutants, LVS trace, DRC, IR drop and power. The last hold misses of run 13 were closed at their cause, the clock-tree estimate at global route, with a repair margin of 13 ps set from the loss measured in run 13.
 - The own checks of run 14: scan shift through all eight chains, four-state
   reset run, SLVT share, the accumulator-loop report and the floorplan
@@ -106,41 +119,32 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
 
 ## Open
 
-- Release 1.1's aims after run 16: 3,656 hold delay cells against fewer
-  than 3,000 (run 14 4,228), 61.0% utilization against 60% (61.2%), hold
-  at FF +1.4 ps against run 14's +3.6 ps, clk skew 46.8 ps at SS (met; run
-  14 55.3 ps). The clock-tree changes of the second attempt cut the input,
-  SRAM and skew-driven cells at their cause. The register class between
-  clock gates (1,897 cells) follows the 13 ps repair margin at global route:
-  a trial at 9 ps on run 14's placement needed 2,422 cells in all
-  (17,831 um2, 60.6%), and 36 FF ends of run 15 lost more than 9 ps from
-  global route to extraction. A smaller margin therefore needs the repair
-  ECO after routing. Scaling the global-route parasitics by net class
-  removed the estimate's bias but not its tail (largest loss 12.7 ps), and
-  power recovery at global route cost 4.3 ps of setup for 90 um2 (run 16
-  record, section 3). The FF hold margin is set by one scan hop
-  (`partial_carry[8]` to `u_thru/south_stage[219]/SI`, shift mode) whose
-  clock loses more than the margin after extraction.
-- Run 16's view check fails: `img_ready`, driven from `control_reset_n`,
-  misses its budget through the slow view by 0.3 ps (flat +23.8 ps). The
-  flat SDC measures the output budget from the clock at its reference
-  register, which arrived 34 ps after the mean, and the view check from the
-  mean, and the flow's repair does not hold output paths to the latter.
-- `signoff run --record` on run 14 (beside the target's run and the release
-  run) wrote run 14's 15 figures to `runs/signoff.csv`, the same values as
-  the target's run, but ended in SIGNOFF FAIL: its routing check's openroad
-  was killed by the kernel for memory (signal 9, three sign-off runs side
-  by side), where the target's routing check passed.
-- In runs 15 and 16 the `hclk` lockup latch, clocked one buffer above its
-  leaf, comes about 30 ps before the other `hclk` sinks at SS (skew 33.3 ps
-  in run 16 on the flow's extraction, run 14 14.4 ps). No limit covers
+- Release 1.1 misses three of its aims after three attempts (runs 15, 16
+  and 17), and is released with them listed:
+  - Hold delay cells: 3,777 in run 17 (best 3,656, run 16; release 1.0
+    4,228) against fewer than 3,000. The register class between clock gates
+    (1,897 cells) follows the 13 ps repair margin at global route, which
+    covers the loss from global route to extraction (largest 14.8 ps in run
+    14). A trial at 9 ps on run 14's placement needed 2,422 cells in all,
+    but about 36 FF ends would then miss after routing (run 16 record,
+    section 3.2) and need the repair ECO, which does not yet pass sign-off
+    DRC. Run 17 has 121 more input-port cells than run 16 with the same
+    tree and margin; that rise is not traced.
+  - Routed utilization: 61.1% in run 17 (best 61.0%, run 16) against 60%.
+    It follows the delay cells (0.102 um2 each), and power recovery at
+    global route cost 4.3 ps of setup for 90 um2 (run 16 record, section
+    3.3).
+  - Hold at FF: +2.1 ps in run 17 against release 1.0's +3.6 ps. The worst
+    end at every corner is one scan hop (`partial_carry[8]` to
+    `u_thru/south_stage[219]/SI`, shift mode) whose clock branches lose
+    more than the 13 ps margin from global route to extraction (14.8 ps in
+    run 14).
+- In runs 15 to 17 the `hclk` lockup latch, clocked one buffer above its
+  leaf, comes about 30 ps before the other `hclk` sinks at SS (skew 33.0 ps
+  in run 17 on the flow's extraction, run 14 14.4 ps). No limit covers
   `hclk` skew, but the integration notes report it.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
-- The view check passes on run 14, but `img_ready` meets its budget through
-  the slow views by only 0.8 ps (flat +22.6 ps), because the views carry
-  the late derate on the clock path and the flat SDC gets the common-path
-  credit to its reference register.
 - The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
   fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF
   hold misses mended with 101 cells and 609 nets rerouted, with 0 routing
@@ -154,8 +158,12 @@ changes only `signoff/pending`), record in `runs/14_closing_signoff.rst`.
   (1 M2.S.6, 4 M3.S.6, 66 of 330 windows), so the rounds do not yet
   converge in two routes, and each
   route needs close to a full route's memory (19.4 GB, 31 min at six
-  threads). The mode is not fit for sign-off, and runs 14 to 16 use the
-  swap mode.
+  threads). On a fixture made the same way from run 17's routed database
+  (5 FF hold misses) the stage stopped in `repair_design` before adding a
+  cell, on RSZ-0074 (no global route to both pins of
+  `u_reference/_01406_`), a step that run 14's fixture passed; the cause is
+  not found (run 17 record, section 6). The mode is not fit for sign-off,
+  and runs 14 to 17 use the swap mode.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
   untimed when OpenROAD read the shift constraints. The flow now repairs
