@@ -264,13 +264,34 @@ Before it, the parasitics estimate that follows ``global_route
 nets (EST-0026: ``u_reference/wire10698/A`` on that net, a clock leaf pin of
 ``u_reference/g_slot[3].stored_beat[250]`` and ``hold15813/Y``). The
 guides of ``u_reference/_01406_`` are the same eleven boxes in run 17's
-``6_2_grt.odb`` and ``6_3_route.odb``. Probe sessions on the fixture that
-loaded it as the stage does, held every wire off its net and ran the same
-incremental global route and estimate, at 4 and at 12 threads and with and
-without ``grt::have_routes`` first, printed no EST-0026; with the stored
-access points cleared first they printed 1,001. The cause is not found,
-and the repair's route and spacing rounds did not run on this fixture.
-The fixture of run 14 passed this step (section 5 of its record).
+``6_2_grt.odb`` and ``6_3_route.odb``. Probe sessions repeated the stage's
+first steps (load, both extractions read, a hold report, every wire held
+off its net, ``global_route -start_incremental``, ``estimate_parasitics
+-global_routing``) on three databases, at four or twelve threads:
+
+=============================================== ==================
+Database                                        EST-0026 warnings
+=============================================== ==================
+Run 17 ``6_2_grt.odb`` (no extraction read)     0
+Run 17 ``6_3_route.odb``                        the same 3 nets
+Fixture ``6_3_route.odb``                       the same 3 nets
+Fixture, stored access points cleared first     over 500 nets (the
+                                                message limit)
+=============================================== ==================
+
+The guides are unchanged from global route to detailed route, so what
+changed is where the estimate takes these pins to be. The likely cause, not
+proven, is the router's own pin access: it stores new access points, and if
+the estimate places a pin at its stored access point, three such points lie
+outside the gcells of their guides. With the access points cleared the
+estimate misses far more pins, so clearing them is no fix. A repair that
+edits such a net stops as above. The first probes, without the extractions
+and the timing update, printed no warning on the fixture as it is, and are
+not used above. The fix (a fresh global route of the changed and the affected nets
+from the router's access points, or such nets kept out of the repair) was
+not made in this session, and the repair's route and spacing rounds did not
+run on this fixture. The fixture of run 14 passed this step (section 5 of
+its record).
 
 7 Not run or open
 =================

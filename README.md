@@ -161,8 +161,11 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   threads). On a fixture made the same way from run 17's routed database
   (5 FF hold misses) the stage stopped in `repair_design` before adding a
   cell, on RSZ-0074 (no global route to both pins of
-  `u_reference/_01406_`), a step that run 14's fixture passed; the cause is
-  not found (run 17 record, section 6). The mode is not fit for sign-off,
+  `u_reference/_01406_`), a step that run 14's fixture passed. The
+  guides are those of global route, and the estimate misses one pin on
+  each of three nets only after detailed routing, likely because the
+  router's pin access moved their stored access points (not proven; run 17
+  record, section 6). The fix is not made. The mode is not fit for sign-off,
   and runs 14 to 17 use the swap mode.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
@@ -188,12 +191,16 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   cannot stand: the design check refuses a bench that reaches inside the
   design (`bench/inside`), and the mutants check simulates a flattened
   netlist without the lane and bridge hierarchy.
-- CI takes 2,024 s (`make ci` at 096dca6 on this machine's 15 threads,
-  `runs/10_ci_time.rst`) against the aim of 20 minutes. Its floor is global
-  placement of about 80,000 cells, which ran 1,272 to 1,406 s, mostly on
-  one thread, and waits for synthesis (285 s) and the power grid stage
-  (124 s). Only a shorter placement, one the flow does not build, would
-  bring CI under 20 minutes.
+- CI time depends on the machine. `bash .ci/run` with an empty HOME, from a
+  clean clone of 757d4a9 on this 15-core machine with nothing else
+  running, passed in 838 s, within the aim of 20 minutes; global placement
+  took 540 s of it (19:53:40 to 20:02:40 UTC), after synthesis,
+  floorplan, power grid and scan (about 170 s). The previous landing's CI, on CI's own
+  machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
+  earlier machine (`runs/10_ci_time.rst`). Global placement of about 80,000
+  cells, mostly on one thread, sets the floor on every machine; only a
+  shorter placement, one the flow does not build, would bring CI under 20
+  minutes where that placement runs slower.
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 4:
   VDD 3.78%, VSS 5.81%). The integration notes give both figures.
