@@ -85,6 +85,17 @@ foreach net [$block getNets] {
 # extraction is read again over them for every other net. Without an
 # estimate (EST-0027) new nets carry no wire, and repaired slew misses came
 # back after extraction.
+#
+# The routes come from a fresh global route, not from the guides that the
+# database carries. On run 17's fixture the estimate over those guides
+# missed one pin on each of three nets (EST-0026), although the guides were
+# those of the global-route stage, where no pin was missed, and
+# repair_design stopped on one of the nets (RSZ-0074). The layer
+# adjustments are those of the global-route stage.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -allow_congestion -verbose
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

@@ -287,19 +287,59 @@ outside the gcells of their guides. With the access points cleared the
 estimate misses far more pins, so clearing them is no fix. A repair that
 edits such a net stops as above. The first probes, without the extractions
 and the timing update, printed no warning on the fixture as it is, and are
-not used above. The fix (a fresh global route of the changed and the affected nets
-from the router's access points, or such nets kept out of the repair) was
-not made in this session, and the repair's route and spacing rounds did not
-run on this fixture. The fixture of run 14 passed this step (section 5 of
-its record).
+not used above. A fresh global route before the estimate was then tried
+(section 6.1). The fixture of run 14 passed this step (section
+5 of its record).
+
+6.1 Fresh global route in the repair
+------------------------------------
+
+In a trial the repair's estimate was made from a fresh global route
+(``global_route -congestion_iterations 50 -allow_congestion`` with the
+layer adjustments of the global-route stage, 17 s, no overflow) in place of
+the guides that the database carries, and the same ``make eco`` ran again
+on the same fixture. ``flow/eco_repair.tcl`` does the same from the commit
+that adds this section on. The stage then passed ``repair_design`` (38 buffers on long
+wires) and repaired hold (15 delay cells). Its first route rerouted 707
+nets with 80,430 held, with 0 violations by the router's count, in 545 s,
+and the stage's own extraction met timing at both corners with no slew,
+load or fanout miss (106 cells added, 0 resized, 0 other nets rewired). The
+spacing rounds then ran as designed, each check in a session of its own:
+
+========= ============ ================ ================ ============
+Route     Nets routed  Router's         Pairing markers  Route time
+                       violations       after it
+========= ============ ================ ================ ============
+1         707          0                172 (492 in all) 545 s
+2         278          0                105 (365)        445 s
+3         155          0                76 (303)         392 s
+4         117          0                52 (195)         308 s
+5         76           0                44 (170)         258 s
+========= ============ ================ ================ ============
+
+The stage failed as it should after the fifth route, and wrote no
+``6_4_eco.odb``:
+
+::
+
+   ECO failed: spacing markers against held wiring remain after 5 of 5 routes
+   make: *** [Makefile:237: build/fixture/6_4_eco.odb] Error 1
+
+The whole stage took 1 h 04 min at twelve threads with a peak of 27.9 GB
+(GNU time). The pairing markers fall by a quarter to a third a round but
+do not reach zero within five routes, because each route of the marked
+nets places new wire beside other held nets. The repair ECO therefore
+still does not complete at full size, and sign-off DRC was not run on any
+of its rounds.
 
 7 Not run or open
 =================
 
 * The repair ECO has not completed at full size with a result clean at
   sign-off DRC. On run 17's fixture it stopped in ``repair_design`` on
-  RSZ-0074 (section 6); on run 14's fixture its rounds did not converge in
-  two routes. A routed database of the 9 ps trial, started in an earlier
+  RSZ-0074 (section 6); with a fresh global route it passed that step and
+  routed cleanly by the router's count, but its spacing rounds left 44
+  pairing markers after five routes (section 6.1). A routed database of the 9 ps trial, started in an earlier
   session as its input with real misses, was lost with its machine.
 * The rise of the input-port class from 796 (run 16) to 917 cells is not
   traced to its cause.

@@ -165,7 +165,11 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   guides are those of global route, and the estimate misses one pin on
   each of three nets only after detailed routing, likely because the
   router's pin access moved their stored access points (not proven; run 17
-  record, section 6). The fix is not made. The mode is not fit for sign-off,
+  record, section 6). The repair now estimates from a fresh global route
+  and passes that step: on the same fixture it added 106 cells, rerouted
+  707 nets with 0 router violations and met timing, but its spacing rounds
+  cut the pairing markers only from 172 to 44 in five routes, so the stage
+  failed as designed (1 h 04 min, 27.9 GB at twelve threads). The mode is not fit for sign-off,
   and runs 14 to 17 use the swap mode.
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
