@@ -73,8 +73,17 @@ proc eco_wire_shapes {block} {
 # checker in one 60 um square, and in run 13 the ECO's route ripped up nets
 # that it had not been asked to touch and stopped on one of their pins
 # (DRT-1231). Every net that keeps its wiring is therefore held: its wire
-# is taken off, its shapes become special wires that the router treats as
-# fixed, and the wire goes back after the route.
+# is taken off, its shapes (patches included) become special wires that the
+# router treats as fixed, and the wire goes back after the route.
+#
+# The special wires take the shape type STRIPE. With the type NONE the
+# router's checker did not apply corner spacing or the end-of-line rules
+# between an ordinary wire and a held one: on the first route of the repair
+# on run 17's fixture, 12 of 12 sampled markers against held wiring, which
+# the checker and sign-off's routing check report once the wiring is back,
+# were not seen with the held nets as NONE wires (patches held or not) and
+# all were seen as STRIPE wires. The router had routed beside them with 0
+# violations by its count.
 #
 # A held net with a shape on M1 or M2, or a V1 via, within the access margin
 # of a new, resized or moved cell would block that cell's pin access. Such a
@@ -123,9 +132,51 @@ proc eco_near_changed {bins x1 y1 x2 y2} {
   return 0
 }
 
-# Shapes of one wire, as {segment layer box} and {via via x y bottom box}
+# Patches of one wire (the router's RECT shapes), as {segment layer box}.
+# The path iterator leaves them out, and neither Tcl wrapper returns a
+# patch's offsets, so they are read from the wire's opcodes (14 is a patch,
+# whose four offsets are the data of its opcode and the three after it) and
+# placed at the point before them, which the decoder gives in turn. On run
+# 17's fixture 54,596 nets carried 131,714 patches, and in the first route
+# of the repair 28 of the 172 markers against held wiring lay on a held
+# net's patch, which the router had not seen.
+proc eco_wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+      incr index 3
+    }
+  }
+  set patches {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      if {[llength $patches] >= [llength $offsets]} {
+        error "net [[$wire getNet] getName]: more patches decoded than read"
+      }
+      lassign [lindex $offsets [llength $patches]] dx1 dy1 dx2 dy2
+      lassign $point x y
+      lappend patches [list segment [$decoder getLayer] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "net [[$wire getNet] getName]: [llength $offsets] patches read, [llength $patches] decoded"
+  }
+  return $patches
+}
+
+# Shapes of one wire, as {segment layer box} and {via via x y bottom box},
+# its patches included
 proc eco_wire_boxes {wire} {
-  set boxes {}
+  set boxes [eco_wire_patches $wire]
   set paths  [odb::dbWirePathItr]
   set path   [odb::dbWirePath]
   set item   [odb::dbWirePathShape]
@@ -192,10 +243,10 @@ proc eco_hold_wiring {block route_set_name bins} {
     foreach item $boxes {
       if {[lindex $item 0] eq "via"} {
         lassign $item kind via x y
-        odb::dbSBox_create $special $via $x $y NONE
+        odb::dbSBox_create $special $via $x $y STRIPE
       } else {
         lassign $item kind layer x1 y1 x2 y2
-        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 STRIPE
       }
     }
     set guides {}
