@@ -203,9 +203,10 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 # ECO_MODE="repair swap" runs both in turn, each in its own session, and only
 # the last writes 6_4_eco.odb.
 #
-# The router does not keep a new wire at corner spacing from held wiring, so
-# every route of the repair is followed by a spacing check in a session of
-# its own. Both nets of each marker that pairs a rerouted net with a held one
+# Before commit cfd802e the router did not keep a new wire at corner spacing
+# from held wiring; held as STRIPE wires with their patches, it does (no
+# marker after the first route on run 17's fixture). Every route of the
+# repair is still followed by a spacing check in a session of its own. Both nets of each marker that pairs a rerouted net with a held one
 # are routed again in the next round, with every other net held. The stage
 # fails when such markers remain after ECO_ROUNDS routes, the repair's first
 # route included. A database that changed after the first route is

@@ -19,9 +19,10 @@
 # is held fixed during the route. The stage fails when routing violations
 # remain, when a net outside the route set changed, or when any miss
 # remains after the last mode. This session writes the first route only.
-# The router misses some spacings to held wiring, so the make recipe then
-# checks the rerouted nets (eco_check.tcl) and routes the marked nets again
-# (eco_round.tcl), each in a session of its own.
+# The make recipe then checks the rerouted nets against held wiring
+# (eco_check.tcl) and routes any marked nets again (eco_round.tcl), each in
+# a session of its own; with the held form of eco_common.tcl no marker was
+# left after the first route on run 17's fixture.
 #
 # A database that meets timing at both corners passes through unchanged.
 

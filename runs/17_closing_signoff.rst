@@ -341,6 +341,9 @@ of its rounds.
   routed cleanly by the router's count, but its spacing rounds left 44
   pairing markers after five routes (section 6.1). A routed database of the 9 ps trial, started in an earlier
   session as its input with real misses, was lost with its machine.
+  After this record, the cause was found in the held wiring and fixed
+  (commit cfd802e), and the stage completed on the same fixture with a
+  result that passed a full ``signoff run``: ``17_eco_repair_fixture.rst``.
 * The rise of the input-port class from 796 (run 16) to 917 cells is not
   traced to its cause.
 * Run 17's figures come from this machine. Run 14's detailed route time was

@@ -69,3 +69,5 @@ extraction after detailed route, hold at FF).
 * Run 17: ``17_closing_signoff.rst``, with ``17_accumulator_loops.rst``
   (release 1.1: the third attempt, signed off with three aims listed as
   missed, and the repair ECO on a run 17 fixture)
+* Repair ECO completed on the run 17 fixture after the fix of its held
+  wiring: ``17_eco_repair_fixture.rst``

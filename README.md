@@ -34,7 +34,8 @@ best figure and what limits it: 3,777 hold delay cells against fewer than
 
 Release 1.0 is run 14, one `make signoff` of b4a087f judged at ca5e04b,
 record `runs/14_closing_signoff.rst`. Figures below name their run; the
-README's figures come from commits c482da0 (run 17) and b4a087f (run 14).
+README's figures come from commits c482da0 (run 17) and b4a087f (run 14),
+and those of the repair ECO from cfd802e.
 
 ![Final layout, run 17](runs/img/17_final_layout.png)
 
@@ -102,6 +103,19 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   alone and passed, so `runs/signoff.csv` comes from a passing run (run
   14's record run, beside two other sign-off runs, was killed for memory in
   its routing check).
+- The repair ECO (`ECO_MODE=repair`) completes at full size (record
+  `runs/17_eco_repair_fixture.rst`). On a test fixture made from run 17's
+  routed database (5 FF and 1 SS hold misses, worst -3.4 ps) it added 106
+  cells (68 delay cells, 38 buffers), rerouted 712 nets with 80,425 held,
+  with 0 violations by the router's count, 0 markers against held wiring
+  and no other net rewired, in 19 min 05 s and 28.1 GB at twelve threads.
+  A full `signoff run` on the repaired fixture after the finish and GDS
+  stages gave SIGNOFF PASS (29 passed), with hold at +0.6 ps at FF and
+  setup at +23.4 ps. The earlier failures had one cause in the held wiring
+  (commit cfd802e): held as special wires of type NONE, it was not held to
+  corner spacing or the end-of-line rules by the router's checker (0 of 12
+  sampled markers seen; 12 of 12 as STRIPE wires, `scripts/eco_held_rules_probe.tcl`),
+  and its 131,519 patches were left out.
 - SIGNOFF PASS at `ddb_channel` from one `make signoff` of a clean checkout (run 14, record `runs/14_closing_signoff.rst`): setup, hold, slew and load met in both modes at every corner, rtl and equiv proofs, bench, gate-level simulation, coverage, mutants, LVS trace, DRC, IR drop and power. The last hold misses of run 13 were closed at their cause, the clock-tree estimate at global route, with a repair margin of 13 ps set from the loss measured in run 13.
 - The own checks of run 14: scan shift through all eight chains, four-state
   reset run, SLVT share, the accumulator-loop report and the floorplan
@@ -127,8 +141,8 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
     covers the loss from global route to extraction (largest 14.8 ps in run
     14). A trial at 9 ps on run 14's placement needed 2,422 cells in all,
     but about 36 FF ends would then miss after routing (run 16 record,
-    section 3.2) and need the repair ECO, which does not yet pass sign-off
-    DRC. Run 17 has 121 more input-port cells than run 16 with the same
+    section 3.2) and need the repair ECO, which completed at full size only
+    after release 1.1 (commit cfd802e). Run 17 has 121 more input-port cells than run 16 with the same
     tree and margin; that rise is not traced.
   - Routed utilization: 61.1% in run 17 (best 61.0%, run 16) against 60%.
     It follows the delay cells (0.102 um2 each), and power recovery at
@@ -145,32 +159,16 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   `hclk` skew, but the integration notes report it.
 - The corridor reaches 55.8% density after timing repair at placement
   (51.3% at global placement, where the limit is judged; run 14).
-- The repair ECO (`ECO_MODE=repair`) completed at full size only on a test
-  fixture made from run 14 (record `runs/14_eco_repair_fixture.rst`): 20 FF
-  hold misses mended with 101 cells and 609 nets rerouted, with 0 routing
-  violations by the router's count, but sign-off DRC failed (17
-  corner-to-corner spacings on M2 and M3 beside the rerouted nets, in 66 of
-  330 windows). The mode now checks every rerouted net with the router's
-  checker in a session of its own and routes the nets of each corner-spacing
-  or end-of-line marker against held wiring again, up to `ECO_ROUNDS`
-  routes, and fails if such markers remain. On the fixture a second route
-  cut them from 105 to 40 and sign-off DRC's corner spacings from 17 to 5
-  (1 M2.S.6, 4 M3.S.6, 66 of 330 windows), so the rounds do not yet
-  converge in two routes, and each
-  route needs close to a full route's memory (19.4 GB, 31 min at six
-  threads). On a fixture made the same way from run 17's routed database
-  (5 FF hold misses) the stage stopped in `repair_design` before adding a
-  cell, on RSZ-0074 (no global route to both pins of
-  `u_reference/_01406_`), a step that run 14's fixture passed. The
-  guides are those of global route, and the estimate misses one pin on
-  each of three nets only after detailed routing, likely because the
-  router's pin access moved their stored access points (not proven; run 17
-  record, section 6). The repair now estimates from a fresh global route
-  and passes that step: on the same fixture it added 106 cells, rerouted
-  707 nets with 0 router violations and met timing, but its spacing rounds
-  cut the pairing markers only from 172 to 44 in five routes, so the stage
-  failed as designed (1 h 04 min, 27.9 GB at twelve threads). The mode is not fit for sign-off,
-  and runs 14 to 17 use the swap mode.
+- The repair ECO has completed at full size once, on a fixture whose
+  misses were made by flavour swaps (record
+  `runs/17_eco_repair_fixture.rst`); releases 1.0 and 1.1 (runs 14 and 17)
+  were made with the swap mode. On that fixture the flow's own final report
+  read the worst FF hold end, an input port (`ref_data[114]`), 4.1 ps more
+  optimistic than sign-off (+4.7 against +0.6 ps); the difference is not
+  traced. Before the fix, the mode's spacing rounds on the same fixture cut
+  the markers against held wiring only from 172 to 44 in five routes (run
+  17 record, section 6.1), and on run 14's fixture sign-off DRC failed on
+  17 corner spacings (`runs/14_eco_repair_fixture.rst`).
 - In shift mode the ASAP7 clock gate with its test enable high passes no
   rising edge in OpenSTA (3.1.0), which left every register behind a gate
   untimed when OpenROAD read the shift constraints. The flow now repairs
