@@ -38,8 +38,10 @@ of the earlier attempt (its ``6_4_eco_1.odb``) failed with 172 markers:
 Corner_Spacing 41 on M2, 114 on M3 and 3 on M4, Lef58EolKeepOut 3 on M2,
 6 on M4 and 3 on M5, and Lef58SpacingEndOfLine 2 on M4 (513 s). These are
 the same 172 that the stage's own check (``flow/eco_check.tcl``) counted as
-pairing a rerouted with a held net; the check's other markers lie at the
-edges of its boxes, which sign-off leaves out.
+pairing a rerouted with a held net. The check's other 320 markers in its
+boxes, none of which pairs a rerouted with a held net, were not reported by
+sign-off, which leaves out the checker's false markers at the edges of its
+tiles; where each of them lies was not examined.
 
 2.2 Which shapes meet
 ---------------------
