@@ -197,8 +197,9 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   clean clone of 757d4a9 on this 15-core machine with nothing else
   running, passed in 838 s, within the aim of 20 minutes; global placement
   took 540 s of it (19:53:40 to 20:02:40 UTC), after synthesis,
-  floorplan, power grid and scan (about 170 s). The previous landing's CI, on CI's own
-  machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
+  floorplan, power grid and scan (about 170 s). From a clean clone of
+  71af501 it passed in 860 s under `nice`, beside a detailed route of 12
+  threads. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
   earlier machine (`runs/10_ci_time.rst`). Global placement of about 80,000
   cells, mostly on one thread, sets the floor on every machine; only a
   shorter placement, one the flow does not build, would bring CI under 20
