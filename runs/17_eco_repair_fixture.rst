@@ -265,8 +265,12 @@ was not worked out. Before the fix, sign-off DRC on run 14's fixture found
 =================
 
 * The fixture's misses were made by flavour swaps on a database that met
-  timing, not by routing with a smaller hold margin. A routed database
-  with real misses from a 9 ps margin at global route and the repair in
-  the flow is run 18.
+  timing, not by routing with a smaller hold margin.
+* The repair times the functional mode only. Shift hold is repaired after
+  global route in a session of its own and reported on the final
+  database; the stage would leave a shift-mode miss after routing as it
+  is (the sign-off run above found none on the fixture).
+* The flow's final report and sign-off differ by 4.1 ps on the worst FF
+  hold end (section 5); not traced.
 * The stage ran once on this fixture after the fix, with no other run
   on the machine. Its run time and memory are those of that one run.

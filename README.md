@@ -165,7 +165,10 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   were made with the swap mode. On that fixture the flow's own final report
   read the worst FF hold end, an input port (`ref_data[114]`), 4.1 ps more
   optimistic than sign-off (+4.7 against +0.6 ps); the difference is not
-  traced. Before the fix, the mode's spacing rounds on the same fixture cut
+  traced. The repair times the functional mode only: shift hold is
+  repaired after global route in a session of its own and only reported on
+  the final database, so a smaller functional margin at global route
+  saves few cells while shift keeps its 13 ps. Before the fix, the mode's spacing rounds on the same fixture cut
   the markers against held wiring only from 172 to 44 in five routes (run
   17 record, section 6.1), and on run 14's fixture sign-off DRC failed on
   17 corner spacings (`runs/14_eco_repair_fixture.rst`).
