@@ -37,6 +37,8 @@ extraction after detailed route, hold at FF).
 14 2026-12-24   b4a087f GDS, sign-off   +22.6     0         +3.6   0        0   17,901 (61%)
 15 2026-12-25   8a9f720 GDS, sign-off   +5.5      0         +1.0   0        0   17,935 (61%)
 16 2026-12-25   8a3ed91 GDS, sign-off   +23.8     0         +1.4   0        0   17,848 (61%)
+17 2026-12-25   c482da0 GDS, sign-off   +26.6     0         +2.1   0        0   17,970 (61%)
+18 2026-12-26   8508be9 GDS, sign-off   +24.1     0         +0.7   0        0   17,964 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -71,3 +73,6 @@ extraction after detailed route, hold at FF).
   missed, and the repair ECO on a run 17 fixture)
 * Repair ECO completed on the run 17 fixture after the fix of its held
   wiring: ``17_eco_repair_fixture.rst``
+* Run 18: ``18_margin_trial.rst`` (a trial: functional hold margin of
+  9 ps at global route with the repair ECO in the flow; commit 8508be9 is
+  that record's diff on cfd802e and is not in this history)

@@ -142,7 +142,10 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
     14). A trial at 9 ps on run 14's placement needed 2,422 cells in all,
     but about 36 FF ends would then miss after routing (run 16 record,
     section 3.2) and need the repair ECO, which completed at full size only
-    after release 1.1 (commit cfd802e). Run 17 has 121 more input-port cells than run 16 with the same
+    after release 1.1 (commit cfd802e). Run 18 showed that the shift
+    session's 13 ps margin then sets the count (3,717 cells with the
+    functional margin at 9 ps), so the aim needs a repair after routing
+    that times shift mode too. Run 17 has 121 more input-port cells than run 16 with the same
     tree and margin; that rise is not traced.
   - Routed utilization: 61.1% in run 17 (best 61.0%, run 16) against 60%.
     It follows the delay cells (0.102 um2 each), and power recovery at
@@ -167,8 +170,13 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   optimistic than sign-off (+4.7 against +0.6 ps); the difference is not
   traced. The repair times the functional mode only: shift hold is
   repaired after global route in a session of its own and only reported on
-  the final database, so a smaller functional margin at global route
-  saves few cells while shift keeps its 13 ps. Before the fix, the mode's spacing rounds on the same fixture cut
+  the final database. In run 18 (a trial, record `runs/18_margin_trial.rst`)
+  the functional margin at global route was 9 ps and the shift margin
+  13 ps: no functional end missed after routing, so the repair ECO had
+  nothing to mend, but the shift session added 1,197 cells (run 17: 8), and
+  the run took 3,717 hold cells in all against run 17's 3,777, with hold at
+  FF +0.7 ps (SIGNOFF PASS, every own check passing). Run 18 is not
+  released. Before the fix, the mode's spacing rounds on the same fixture cut
   the markers against held wiring only from 172 to 44 in five routes (run
   17 record, section 6.1), and on run 14's fixture sign-off DRC failed on
   17 corner spacings (`runs/14_eco_repair_fixture.rst`).
