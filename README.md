@@ -32,10 +32,18 @@ best figure and what limits it: 3,777 hold delay cells against fewer than
 3,000 (best 3,656 in run 16), 61.1% routed utilization against 60% (best
 61.0%), and hold at FF +2.1 ps against release 1.0's +3.6 ps.
 
+After release 1.1 the repair ECO (`ECO_MODE=repair`) completed at full
+size for the first time: on a fixture made from run 17's routed database
+its result passed a full `signoff run` (SIGNOFF PASS, 29 passed; record
+`runs/17_eco_repair_fixture.rst`, commit cfd802e). Run 18, a trial with a
+9 ps functional hold margin and the repair ECO in the flow, passed sign-off
+but saved only 60 hold cells and is not released (`runs/18_margin_trial.rst`).
+
 Release 1.0 is run 14, one `make signoff` of b4a087f judged at ca5e04b,
 record `runs/14_closing_signoff.rst`. Figures below name their run; the
 README's figures come from commits c482da0 (run 17) and b4a087f (run 14),
-and those of the repair ECO from cfd802e.
+those of the repair ECO from cfd802e, and those of run 18 from 8508be9
+(cfd802e with the diff given in its record).
 
 ![Final layout, run 17](runs/img/17_final_layout.png)
 
