@@ -424,14 +424,30 @@ own-checks:
 	exit $$status
 
 # The own checks and the sign-off run go side by side; the target fails if
-# either fails, once both have ended.
-signoff: $(BUILD)/6_final.gds views final-image
-	status=0; \
+# either fails, once both have ended. A pass is kept as a stamp of what was
+# judged, so a later make signoff goes straight on to the ECO.
+.PHONY: signoff-channel
+
+SIGNOFF_INPUTS := signoff/ddb_channel.toml signoff/ddb_channel.limits.toml signoff/pending design.json \
+                  $(RTL_FILES) tb/ddb_channel_tb.sv $(sort $(wildcard tb/cells/*.sv tests/cases/*/*.hex)) \
+                  $(SDC_ALL) $(PIN_TABLE) $(sort $(wildcard scripts/*.py scripts/*.tcl))
+
+$(STAMPS)/signoff.hash: $(BUILD)/6_final.gds $(VIEW_FILES) FORCE
+	$(call content_stamp,$(SIGNOFF_INPUTS) $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(VIEW_FILES),)
+
+signoff: signoff-channel
+
+signoff-channel: $(BUILD)/signoff.pass
+
+$(BUILD)/signoff.pass: $(STAMPS)/signoff.hash $(BUILD)/6_final.gds $(VIEW_FILES) $(VIEWS)/ddb_channel.gds \
+  $(REPORTS)/6_final.layout.png
+	rm -f $@; status=0; \
 	$(MAKE) --no-print-directory own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/ddb_channel.toml --out build/signoff_full -j $(NUM_CORES) \
 	  2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	wait $$own || status=1; \
 	cat $(LOGS)/own_checks.log; \
+	if [ $$status = 0 ]; then cp $(STAMPS)/signoff.hash $@; fi; \
 	exit $$status
 
 # ============================================================================
