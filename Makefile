@@ -505,3 +505,9 @@ ci-early: $(CI_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) -j $(CI_EARLY_JOBS) \
 	  --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/early.log
+
+# ============================================================================
+# Release 1.2
+# ============================================================================
+
+include eco/eco.mk
