@@ -276,3 +276,88 @@ The cases below were worked and showed no fault.
      - ``scan_en`` drives the test enable of all 174 gates, and the copies
        are ordinary scan flip-flops, so ATPG can load copies that differ.
        A reset follows scan before functional use.
+
+4 Release 1.2 saturation flag
+=============================
+
+Release 1.2's plan, the saturation flag of record bit 22 made as a
+functional ECO on the routed database of release 1.1 (GLANDON-DDB Channel
+Specification, sections 3.8 and 9), was reviewed before design work. It was
+worked through with concrete cases from the requirements, the plan and the
+released design. Four faults could be shown, each was checked against the
+released RTL, flow and run records, and the plan was fixed.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Every new register is a new scan hop behind a clock gate, but the
+       repair ECO times only the func mode. Its stage reads only the func
+       SDC, where ``scan_en`` is 0, and the flow's shift session refuses a
+       routed database. The worst FF hold end of release 1.1 is already a
+       scan hop at +2.1 ps, and hops between gates needed delay cells in
+       most cases, so a new hop would reach sign-off unrepaired and fail
+       shift hold at FF.
+     - Each new register is stitched between two flip-flops of its own
+       leaf net. The ECO gets a shift-mode hold step on the routed
+       database before its reroute, with the shift SDC and the test enable
+       of every clock gate held at 0 as in the flow's shift session. The
+       floorplan check runs on the ECO's database.
+     - sign-off shift-mode slack at FF on the ECO's layout, scan shift
+       through all eight chains, floorplan check on the ECO's database
+   * - E2
+     - medium
+     - Goals at twice an estimate of 24 registers and 20 gates (about 88
+       cells) could not hold, because the repair ECO added 106 cells and
+       rerouted 712 nets on release 1.1's database for six hold misses,
+       and the change adds about 20 functional ends between gates. The
+       plan also bounded the cells moved while the placement keep of the
+       [frozen] table allows none, and a resized cell left unlocked during
+       legalization can move.
+     - The goals come from an estimate that counts the repair: at most 250
+       cells added plus resized, 1,500 nets rerouted and 0 cells moved.
+       Resized cells keep their places. The area is corrected to about
+       10.5 um2 (0.04 points of the core) before repair cells.
+     - goals and [frozen] checks of the ECO's sign-off run
+   * - E3
+     - medium
+     - The ID has no constant to find. Its decode feeds only the read-data
+       bits that are 1, and after synthesis bit 8 is formed from SHIFT0 to
+       SHIFT3, THRESHOLD and FRAME_LENGTH only. An ECO that looks for a constant
+       changes nothing, a read of 0x000 still returns 0x0DDB0004, and
+       equiv and rtl fail on bit 8 of the bridge's read-data register.
+     - A logic edit adds a gate from the ID decode into the bit-8 read
+       path, and the decode is found by query.
+     - equiv and rtl on the ECO's netlist, testbench read of ID
+       (0x0DDB0104) on the patched copy
+   * - E4
+     - medium
+     - After the tree, the net that carries a gated clock's RTL name drives
+       only the root buffer. Lane 3's accumulator gate output arrives at
+       284.2 ps and its sum registers on their leaves at 342.7 ps, so a
+       flag register hung on that net is clocked 58.5 ps early, over the
+       50 ps skew ceiling, and its path into the solve unit loses as much
+       hold at FF. Placing the new cells next to their loads would also put
+       them away from their own leaves.
+     - Each new register uses the leaf clock net of a reference register
+       of the same gate and is placed beside it. Its clock arrives within
+       10 ps of that register's.
+     - clock arrivals of the new registers against their reference
+       registers in the run record, signoff clocks check
+
+The flag logic was found exact at both limits of the sum, since a product
+never exceeds 2,147,450,880 and the first phase cannot clamp. The flag's
+path through the serializer, stalls, reset, scan shift and a full record
+FIFO showed no fault, and 24 is the right register count. Bit 22 reaches
+the FIFO through tie cells of its own, which the ECO can remove, and one
+more load on the clamp-select gate fits within the accumulator loop's
++54.0 ps of release 1.1.

@@ -412,3 +412,19 @@ The slacks at the SRAM inputs are the worst over their 592 pins in the
 sign-off slack check of run 13. The read paths from the SRAMs to their
 capture registers rest on the view's derated clock-to-output in the same
 way, and the single-point drops of run 4 on the SRAM power of that run.
+
+10 Release 1.2
+==============
+
+Release 1.2 has the pins, outline and port budgets of release 1.0, so the
+chip's floorplan and its wiring to the block do not change. Record bit 22
+becomes the saturation flag, and ID reads revision 1 in its bits 15 to 8
+(GLANDON-DDB Channel Interface, sections 8 and 9.1). Software that reads
+revision 0 must ignore bit 22, which is zero in releases 1.0 and 1.1.
+
+Release 1.2 is made by a functional ECO on the routed database of release
+1.1. Its views have the file names of section 2 and are written to
+``build/eco/views/`` from the ECO's final database, while ``build/views/``
+keeps those of release 1.1. The 24 new scan flip-flops lengthen the chains,
+so their lengths differ from the table of section 7. The measured figures
+of sections 4, 7 and 8 are those of release 1.1.

@@ -346,19 +346,29 @@ Bits      Field         Meaning
 19:8      row           y within the frame
 20        singular      det is zero or negative
 21        frame_parity  frame count since reset, modulo 2 (first is 0)
-31:22     reserved      zero
+22        saturated     S1 or S2 was clamped (release 1.2), zero in
+                        releases 1.0 and 1.1
+31:23     reserved      zero
 55:32     det           packed as in section 6.1
 79:56     n1            packed
 103:80    n2            packed
 127:104   amp           packed
 ========= ============= ===============================================
 
+Bit 22 is 1 when any saturating addition of section 7.3 that forms S1 or
+S2 of the pixel clamped, that is, when its exact sum lay outside the signed
+32-bit range (-2^31 to 2^31 - 1). The first phase loads the product
+unchanged and cannot clamp, because a product never exceeds 2,147,450,880.
+A sum that clamps at one step and comes back into range at a later step
+still sets the bit. Software reads the revision field of ID (section 9.1) to
+know whether bit 22 is meaningful.
+
 The reserved bits are written as zero by the solve unit's last stage and
-pass through the record FIFO like the other bits, so ``rec_data[31:22]``
-leave from registers and are zero from the first record on. Because
-synthesis keeps the unit boundaries, that zero reaches the FIFO as one
-constant net of the solve unit, which the floorplan stage splits into a tie
-cell beside each load.
+pass through the record FIFO like the other bits, so ``rec_data[31:23]``
+(``rec_data[31:22]`` in releases 1.0 and 1.1) leave from registers and are
+zero from the first record on. Because synthesis keeps the unit boundaries,
+that zero reaches the FIFO as one constant net of the solve unit, which the
+floorplan stage splits into a tie cell beside each load.
 
 The record FIFO has four entries. When it cannot take another record the
 whole channel stalls. The stall never loses or repeats a pixel. It holds
@@ -377,7 +387,7 @@ given below. Bits not listed read as zero and ignore writes.
 ======= ============= ====== ========== ======================================
 Address Name          Access Reset      Fields
 ======= ============= ====== ========== ======================================
-0x000   ID            RO     0x0DDB0004 block identifier, lane count in [7:0]
+0x000   ID            RO     below      identifier, revision and lane count
 0x004   STATUS        RO     0          [0] commit pending, [1] configured
 0x008   COMMIT        WO     -          any write sets commit pending
 0x010   SHIFT0        RW     0          slice 0 shift, fields below
@@ -387,6 +397,18 @@ Address Name          Access Reset      Fields
 0x020   THRESHOLD     RW     0          [14:0] tm unsigned, [23:16] te signed
 0x024   FRAME_LENGTH  RW     16         [11:0] rows per frame, 5 to 4095
 ======= ============= ====== ========== ======================================
+
+ID is a constant. Its fields and its value in each release are listed
+below.
+
+======= ================ ==================== ===========
+Bits    Field            Releases 1.0 and 1.1 Release 1.2
+======= ================ ==================== ===========
+31:16   block identifier 0x0DDB               0x0DDB
+15:8    revision         0                    1
+7:0     lane count       4                    4
+31:0    ID               0x0DDB0004           0x0DDB0104
+======= ================ ==================== ===========
 
 The fields of SHIFT0 to SHIFT3 are listed below.
 

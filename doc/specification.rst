@@ -320,6 +320,28 @@ reader belong to at most two frames and the image buffer holds two sets. A
 write to a shadow register or to COMMIT while commit pending is set ends with
 ERROR and changes nothing, so one frame never mixes two sets.
 
+3.8 Saturation flag
+-------------------
+
+From release 1.2 every record carries a saturation flag in bit 22, whose
+rule is given in GLANDON-DDB Channel Interface, section 8. Each lane has one
+flag register on its accumulator clock. It loads 0 with the first product,
+when the sums load the products unchanged, and at the later phases its own
+value ORed with the overflow terms of both accumulators. At phase 3 it is
+handed to the solve unit with the sums. The solve unit holds the flags of
+lanes 1 to 3 in the hold parts of those lanes, beside their sums, and
+selects the pixel's flag with its sums at stage 0. The flag then travels
+with the pixel's control fields through stages 1 to 15 and is written to
+record bit 22 at stage 16.
+
+The flag adds 24 registers: 4 in the lanes, 3 in the hold parts, 1 at
+stage 0, 15 in stages 1 to 15 and 1 in the record register. Each is a
+datapath register on the gated clock of its stage, so a stall holds it with
+its pixel, and none is reset. No clock gate is added. The overflow terms are
+already formed in the accumulator loop (section 3.3), where the flag's gate
+is the only new load on the clamp select, and the path from an overflow term
+through the OR into the flag register is shorter than the loop.
+
 4 Clocks, resets and modes
 ==========================
 
@@ -870,3 +892,51 @@ is released with three aims missed after three attempts: 3,777 hold delay
 cells against fewer than 3,000, 61.1% routed utilization against 60%, and
 +2.1 ps of hold at FF against release 1.0's +3.6 ps. Their best figures and
 what limits each are given in the README and the run record.
+
+Release 1.2 adds the saturation flag of section 3.8 to record bit 22 and
+sets the revision field of ID to 1, so ID reads 0x0DDB0104. In releases 1.0
+and 1.1 bit 22 reads 0 and ID reads 0x0DDB0004. Which pixels are flagged,
+the record order, the latency, the throughput, the ports, the pins, the port
+budgets and the outline are those of release 1.1.
+
+Release 1.2 is made as a functional ECO on the routed database of release
+1.1 (run 17). The RTL, testbench, cases, constraints and flow scripts of the
+frozen design stay as they are, so ``make`` still rebuilds release 1.1. The
+change to the RTL, the model, the case generator and the testbench is a
+patch in ``eco/`` that ``make`` applies to a copy of the checkout, and the
+patched generator extends the saturation cases of ``test=formats`` to
+bit 22. The ECO script adds each new register as a scan flip-flop on the
+leaf clock net of a reference register behind the same clock gate, places
+it beside that register and stitches it into the scan chain between two
+flip-flops of that leaf. Bit 8 of the ID read path gets a gate from the ID
+decode, because the decode reaches only the read-data bits that are 1 and
+there is no constant to change. The tie cells that drove record bit 22 are
+removed. Only the changed nets are rerouted, with every other wire held.
+Hold and setup are then repaired in both modes, and the shift-mode hold
+step holds the test enable of every clock gate at 0.
+
+Release 1.2 is judged with ``signoff/ddb_channel_saturated.toml``, which
+includes the same locked limits. Its [frozen] table is taken from the final
+database of release 1.1 and keeps the ports, the pins and their order, the
+outline and the placement of every start cell, the removed tie cells
+excepted. Sign-off must pass in both modes at every corner, with equivalence
+and the rtl check proving the ECO's netlist against the patched RTL, and
+every own check must pass on the ECO's database, the pin check against the
+release 1.0 table included. The goals of that configuration are the targets
+below.
+
+============================== =============
+Target                         Release 1.2
+============================== =============
+Cells added plus cells resized at most 250
+Nets rerouted                  at most 1,500
+Cells moved                    0
+============================== =============
+
+The bounds count the timing repair as well as the change. On the database
+of release 1.1 the repair ECO added 106 cells and rerouted 712 nets for six
+hold misses, and the flag adds about 20 functional path ends between clock
+gates. The 24 scan flip-flops and about 20 gates of the change take about
+10.5 um2, or 0.04 points of the 29,416 um2 core, before repair cells.
+Resized cells keep their places. The ECO has not yet been run, so no
+figure of release 1.2 is given.
