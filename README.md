@@ -25,12 +25,13 @@ build, from a clean clone of ec48b87, gave SIGNOFF PASS (29 passed, 5 not
 applicable). Release 1.1 has the outline, pins, port budgets, function and
 bench of release 1.0 (pin check against the release 1.0 table).
 
-Release 1.1 meets the clk skew aim (46.9 ps at SS against the 50 ps
-ceiling; release 1.0 55.3 ps) and is released with three aims still missed
-after three attempts (runs 15, 16 and 17), each listed under Open with its
-best figure and what limits it: 3,777 hold delay cells against fewer than
-3,000 (best 3,656 in run 16), 61.1% routed utilization against 60% (best
-61.0%), and hold at FF +2.1 ps against release 1.0's +3.6 ps.
+Release 1.1 brings the clk skew to 46.9 ps at SS, within the 50 ps ceiling
+but not the 30 ps aim (release 1.0 55.3 ps), and is released with three
+aims still missed after three attempts (runs 15, 16 and 17), each listed
+under Open with its best figure and what limits it: 3,777 hold delay cells
+against fewer than 3,000 (best 3,656 in run 16), 61.1% routed utilization
+against 60% (best 61.0%), and hold at FF +2.1 ps against release
+1.0's +3.6 ps.
 
 After release 1.1 the repair ECO (`ECO_MODE=repair`) completed at full
 size for the first time: on a fixture made from run 17's routed database
