@@ -1,0 +1,115 @@
+# ============================================================================
+# saturated_repair.tcl  Repair of the ECO's new paths in one mode
+# ============================================================================
+
+# ECO_REPAIR_MODE is func or shift, with SDC_FILES naming that mode's SDC.
+# The session reads ECO_INPUT and writes ECO_OUTPUT in the build folder.
+source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] saturated_common.tcl]
+
+set mode        $::env(ECO_REPAIR_MODE)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set input       $::env(ECO_INPUT)
+set output      $::env(ECO_OUTPUT)
+if {$mode ni {func shift}} {
+  error "ECO_REPAIR_MODE takes func or shift, not $mode"
+}
+if {[lsearch -glob $sdc_files *$mode.sdc] < 0} {
+  error "SDC_FILES must hold the $mode constraints, not $sdc_files"
+}
+
+read_corner_libraries {slow fast}
+read_db $build_dir/$input.odb
+set block [ord::get_db_block]
+
+# In shift mode each clock gate's own test enable is held at 0, as in the
+# flow's shift session: held at 1 from the port, OpenSTA would pass no
+# rising edge through the gate and leave its registers without a check.
+if {$mode eq "shift"} {
+  suppress_message STA 1521
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  set_case_analysis 0 $gate_enables
+  puts "ECO shift gate_enables [llength $gate_enables]"
+}
+read_tree_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# What the repair may touch
+# ----------------------------------------------------------------------------
+
+# Cells of release 1.1 and its nets that kept their pins are held, so the
+# repair mends only the ECO's own paths and leaves release 1.1's timing as
+# it was signed off.
+lassign [eco_load_state $build_dir/eco_base.state] base_cells base_pins
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [eco_net_pin_list $net]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "ECO $mode: $held_cells cells and $held_nets nets of release 1.1 held"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Every net is estimated from a fresh global route with the layer
+# adjustments of the flow's global-route stage, the ECO's new nets included.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+report_corner_summary ${output}_before
+set pairs [eco_read_pairs $report_dir/eco_registers.tsv]
+eco_report_new_paths $report_dir/${output}_before.new_paths.rpt $pairs
+set cells_before [llength [$block getInsts]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  repair_design -max_wire_length 80 -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+}
+repair_hold_with_delay_cells $hold_margin
+
+# ----------------------------------------------------------------------------
+# Legalization and output
+# ----------------------------------------------------------------------------
+
+set ::eco_new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    lappend ::eco_new_cells $inst
+  }
+}
+eco_legalize_new $block
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+report_corner_summary $output
+eco_report_new_paths $report_dir/$output.new_paths.rpt $pairs
+puts "ECO $mode: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_db $build_dir/$output.odb
