@@ -288,7 +288,7 @@ $(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
 # a DEF streamed against other paths loses its vias with only a warning, so
 # the paths are made relative to the real folder of the DEF. The SRAM has no
 # layout and stays an empty cell.
-$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+define GDS_RECIPE
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/6_final.lyt \
@@ -305,6 +305,10 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_final_gds.log
 	! grep '^Warning:' $(LOGS)/6_final_gds.log | grep -v 'DEF UNITS does not match'
 	mv $(BUILD)/6_final.new.gds $@
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(GDS_RECIPE)
 
 # ============================================================================
 # Hand-off views
@@ -458,20 +462,21 @@ SIGNOFF_CONFIG := signoff/ddb_channel.toml
 CI_OUT         := build/ci
 CI_DATABASE    := $(BUILD)/5_2_stitched.odb
 
-# CI runs on three threads. The function checks take one, and the flow to
-# the stitched global placement, the longer branch, takes two. Synthesis and
-# the power grid stage use one thread only, so the model tests and the
-# floorplan dump run beside them in the third make job. The early run waits
-# for both branches and then takes all three threads.
+# CI runs on four threads. The function checks take one, release 1.2's
+# bench another, and the flow to the stitched global placement, the longer
+# branch, takes two. Synthesis and the power grid stage use one thread
+# only, so the model tests and the floorplan dump run beside them in the
+# third make job. The early run waits for every branch and then takes
+# three threads.
 CI_SIGNOFF_JOBS ?= 1
 CI_FLOW_CORES   ?= 2
 CI_EARLY_JOBS   ?= 3
 
-.PHONY: ci ci-model ci-function ci-floorplan ci-early
+.PHONY: ci ci-model ci-function ci-floorplan ci-early ci-saturated
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-floorplan
+	$(MAKE) --no-print-directory -j4 ci-model ci-function ci-floorplan ci-saturated
 	$(MAKE) --no-print-directory ci-early
 	@echo "CI PASS"
 
@@ -484,6 +489,14 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
+
+# Release 1.2's patched copy: lock, design and bench of its configuration,
+# on a fourth thread
+ci-saturated: $(ECO_SOURCE)/patched
+	mkdir -p $(CI_OUT)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 1 \
+	  --out $(CI_OUT)/saturated | tee $(CI_OUT)/saturated.log
+	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/saturated.log
 
 # Every flow stage built for CI runs on the flow's two threads
 ci-floorplan ci-early: NUM_CORES = $(CI_FLOW_CORES)

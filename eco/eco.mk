@@ -47,3 +47,194 @@ $(ECO_SOURCE)/patched: $(ECO_STAMPS)/source.hash
 # frozen synthesis applied to the patched RTL
 $(ECO_SOURCE)/build/flow/1_synth.v: $(ECO_SOURCE)/patched
 	$(MAKE) -C $(ECO_SOURCE) --no-print-directory synth NUM_CORES=$(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# ECO stages on release 1.1's final database
+# ----------------------------------------------------------------------------
+
+# Hold margins of the ECO's own paths, in ps, judged on global-route
+# estimates before the reroute
+ECO_FUNC_MARGIN  ?= 8
+ECO_SHIFT_MARGIN ?= 10
+ECO_BASE         ?= $(BUILD)
+ECO_TCL          := eco/saturated_common.tcl flow/corners.tcl flow/common.tcl flow/eco_common.tcl \
+                    flow/extract.tcl $(SDC_ALL)
+ECO_REPORTS      := $(ECO_LAYOUT)/reports
+ECO_LOGS         := $(ECO_LAYOUT)/logs
+
+.PHONY: eco-edit eco-route eco-final
+
+eco-edit:  $(ECO_LAYOUT)/7_1_edit.odb
+eco-route: $(ECO_LAYOUT)/6_4_eco.odb
+eco-final: $(ECO_LAYOUT)/6_final.odb
+
+ECO_SESSION = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
+  FLOW_BUILD=$(ECO_LAYOUT) ECO_BASE=$(ECO_BASE) NUM_CORES=$(2) $(3) \
+  $(OPENROAD) -threads $(2) -no_init -exit $(1) 2>&1 | tee -a $(ECO_LOGS)/$(4).log
+
+$(ECO_STAMPS)/edit.hash: $(ECO_BASE)/6_final.odb FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call content_stamp,$< eco/saturated_edit.tcl $(ECO_TCL),)
+
+$(ECO_STAMPS)/func.hash: $(ECO_LAYOUT)/7_1_edit.odb FORCE
+	$(call content_stamp,$< eco/saturated_repair.tcl $(ECO_TCL),$(ECO_FUNC_MARGIN))
+
+$(ECO_STAMPS)/shift.hash: $(ECO_LAYOUT)/7_2_func.odb FORCE
+	$(call content_stamp,$< eco/saturated_repair.tcl $(ECO_TCL),$(ECO_SHIFT_MARGIN))
+
+$(ECO_STAMPS)/route.hash: $(ECO_LAYOUT)/7_3_shift.odb FORCE
+	$(call content_stamp,$< eco/saturated_route.tcl eco/saturated_check.tcl flow/eco_check.tcl \
+	  flow/eco_round.tcl $(ECO_TCL),$(ECO_ROUNDS))
+
+$(ECO_STAMPS)/finish.hash: $(ECO_LAYOUT)/6_4_eco.odb FORCE
+	$(call content_stamp,$< flow/finish.tcl flow/shift_hold.tcl scripts/port_arrivals.tcl $(ECO_TCL),)
+
+# The edits, with release 1.1's cells and nets kept for the later stages
+$(ECO_LAYOUT)/7_1_edit.odb: $(ECO_STAMPS)/edit.hash
+	rm -f $(ECO_LOGS)/7_1_edit.log
+	$(call ECO_SESSION,eco/saturated_edit.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),7_1_edit)
+
+# Repair of the new paths, functional mode first, then shift mode with
+# every clock gate's test enable held at 0
+$(ECO_LAYOUT)/7_2_func.odb: $(ECO_STAMPS)/func.hash
+	rm -f $(ECO_LOGS)/7_2_func.log
+	$(call ECO_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_REPAIR_MODE=func \
+	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_INPUT=7_1_edit ECO_OUTPUT=7_2_func,7_2_func)
+
+$(ECO_LAYOUT)/7_3_shift.odb: $(ECO_STAMPS)/shift.hash
+	rm -f $(ECO_LOGS)/7_3_shift.log
+	$(call ECO_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_REPAIR_MODE=shift \
+	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_INPUT=7_2_func ECO_OUTPUT=7_3_shift,7_3_shift)
+
+# Route of the changed nets with every other wire held, the spacing rounds
+# of the repair ECO against held wiring, and timing in both modes. The
+# rounds write 6_4_eco_1.odb, 6_4_eco_2.odb and so on, and the last is
+# renamed once both modes meet timing.
+$(ECO_LAYOUT)/6_4_eco.odb: $(ECO_STAMPS)/route.hash
+	rm -f $(ECO_LOGS)/6_4_eco.log $(ECO_LAYOUT)/6_4_eco_[0-9]* $(ECO_REPORTS)/6_4_eco_[0-9]*
+	$(call ECO_SESSION,eco/saturated_route.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
+	  ECO_INPUT=7_3_shift ECO_OUTPUT=6_4_eco_1,6_4_eco)
+	round=1; \
+	while true; do \
+	  $(call ECO_SESSION,flow/eco_check.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK=6_4_eco_$$round,6_4_eco); \
+	  if [ ! -s $(ECO_REPORTS)/6_4_eco_$$round.marked.rpt ]; then break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(ECO_LOGS)/6_4_eco.log; \
+	    exit 1; \
+	  fi; \
+	  next=$$((round + 1)); \
+	  $(call ECO_SESSION,flow/eco_round.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
+	    ECO_INPUT=6_4_eco_$$round ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
+	  $(call ECO_SESSION,flow/eco_extract.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair \
+	    ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
+	  round=$$next; \
+	done; \
+	$(call ECO_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK_MODE=func \
+	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
+	$(call ECO_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_CHECK_MODE=shift \
+	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
+	cp $(ECO_LAYOUT)/6_4_eco_$$round.spef $(ECO_LAYOUT)/6_4_eco.spef; \
+	cp $(ECO_LAYOUT)/6_4_eco_$$round.odb $(ECO_LAYOUT)/6_4_eco.odb
+
+# Fill, final database, netlist and the shift report, by the flow's own
+# finish stage on the ECO's folder
+$(ECO_LAYOUT)/6_final.odb: $(ECO_STAMPS)/finish.hash
+	rm -f $(ECO_LOGS)/6_final.log
+	$(call ECO_SESSION,flow/finish.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),6_final)
+	$(call ECO_SESSION,flow/shift_hold.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) SHIFT_STAGE=6_final \
+	  SHIFT_PARASITICS=spef SHIFT_HOLD_MARGIN=,6_final_shift_hold)
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS, picture and views of release 1.2
+# ----------------------------------------------------------------------------
+
+# The flow's own recipes with the ECO's folders. Each override is private,
+# so that release 1.1's stages, which come first as prerequisites, keep
+# their own folders.
+ECO_VIEWS      := $(ECO_BUILD)/views
+ECO_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO_VIEWS)/%,$(VIEW_FILES))
+ECO_IMAGE      := $(ECO_REPORTS)/6_final.layout.png
+
+.PHONY: eco-gds eco-views eco-image
+
+eco-gds:   $(ECO_LAYOUT)/6_final.gds
+eco-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/ddb_channel.gds
+eco-image: $(ECO_IMAGE)
+
+$(ECO_STAMPS)/gds.hash: $(ECO_LAYOUT)/6_final.def FORCE
+	$(call content_stamp,$<,$(GDS_CELLS))
+
+$(ECO_LAYOUT)/6_final.gds: private BUILD := $(ECO_LAYOUT)
+$(ECO_LAYOUT)/6_final.gds: private LOGS := $(ECO_LOGS)
+$(ECO_LAYOUT)/6_final.gds: $(ECO_STAMPS)/gds.hash
+	$(GDS_RECIPE)
+
+$(ECO_IMAGE): private export FLOW_BUILD := $(ECO_LAYOUT)
+$(ECO_IMAGE): private LOGS := $(ECO_LOGS)
+$(ECO_IMAGE): private REPORTS := $(ECO_REPORTS)
+$(ECO_IMAGE): $(ECO_LAYOUT)/6_final.odb flow/final_image.tcl
+	$(call RUN_STAGE,flow/final_image.tcl,6_final_image)
+
+ECO_VIEW_TARGETS := $(ECO_VIEW_FILES) $(ECO_VIEWS)/ddb_channel.gds $(ECO_VIEWS)/sdc_in/stamp
+$(ECO_VIEW_TARGETS): private export FLOW_BUILD := $(ECO_LAYOUT)
+$(ECO_VIEW_TARGETS): private VIEWS := $(ECO_VIEWS)
+$(ECO_VIEW_TARGETS): private VIEW_SDC_DIR := $(ECO_VIEWS)/sdc_in
+$(ECO_VIEW_TARGETS): private VIEW_MODEL_DIR := $(ECO_VIEWS)/timing_model
+$(ECO_VIEW_TARGETS): private LOGS := $(ECO_LOGS)
+
+$(ECO_VIEWS)/sdc_in/stamp: $(SDC_ALL)
+	mkdir -p $(VIEW_SDC_DIR)
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SDC_DIR)/
+	sed '/^set_driving_cell/d' $(SDC_SHARED) > $(VIEW_SDC_DIR)/$(notdir $(SDC_SHARED))
+	! grep -q set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+	touch $@
+
+$(ECO_VIEWS)/ddb_channel.lef $(ECO_VIEWS)/ddb_channel.v &: $(ECO_LAYOUT)/6_final.odb
+	$(call RUN_VIEW,abstract)
+
+$(ECO_VIEWS)/ddb_channel_slow.lib $(ECO_VIEWS)/ddb_channel_slow_early.lib $(ECO_VIEWS)/ddb_channel_slow.spef \
+  $(ECO_VIEWS)/ddb_channel.func.sdc &: $(ECO_LAYOUT)/6_final.odb $(ECO_VIEWS)/sdc_in/stamp flow/views.tcl \
+  scripts/view_liberty.py
+	$(call RUN_VIEW,slow)
+	$(call WRITE_LIBERTY,slow)
+
+$(ECO_VIEWS)/ddb_channel_fast.lib $(ECO_VIEWS)/ddb_channel_fast_early.lib $(ECO_VIEWS)/ddb_channel_fast.spef &: \
+  $(ECO_LAYOUT)/6_final.odb $(ECO_VIEWS)/sdc_in/stamp flow/views.tcl scripts/view_liberty.py
+	$(call RUN_VIEW,fast)
+	$(call WRITE_LIBERTY,fast)
+
+$(ECO_VIEWS)/ddb_channel.shift.sdc: $(ECO_LAYOUT)/6_final.odb $(ECO_VIEWS)/ddb_channel_slow.spef $(ECO_VIEWS)/sdc_in/stamp
+	$(call RUN_VIEW,shift)
+
+$(ECO_VIEWS)/ddb_channel.gds: $(ECO_LAYOUT)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+
+-include eco/checks.mk
+
+.PHONY: signoff-saturated
+
+signoff: signoff-saturated
+
+signoff-saturated: $(ECO_BUILD)/signoff.pass
+
+$(ECO_STAMPS)/signoff.hash: $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) $(ECO_SOURCE)/build/flow/1_synth.v FORCE
+	$(call content_stamp,$(ECO_CONFIG) eco/design.json $(SIGNOFF_INPUTS) $(ECO_LAYOUT)/6_final.odb \
+	  $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) $(ECO_SOURCE)/build/flow/1_synth.v $(ECO_SOURCE)/patched,)
+
+$(ECO_BUILD)/signoff.pass: $(ECO_STAMPS)/signoff.hash $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) \
+  $(ECO_VIEWS)/ddb_channel.gds $(ECO_IMAGE) $(ECO_SOURCE)/build/flow/1_synth.v
+	rm -f $@; status=0; mkdir -p $(ECO_LOGS); \
+	$(MAKE) --no-print-directory eco-own-checks > $(ECO_LOGS)/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(ECO_CONFIG) --out build/signoff_saturated -j $(NUM_CORES) \
+	  2>&1 | tee $(ECO_LOGS)/signoff.log || status=1; \
+	wait $$own || status=1; \
+	cat $(ECO_LOGS)/own_checks.log; \
+	if [ $$status = 0 ]; then cp $(ECO_STAMPS)/signoff.hash $@; fi; \
+	exit $$status

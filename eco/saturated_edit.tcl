@@ -218,6 +218,19 @@ foreach {new reference} $new_registers {
 global_connect
 eco_legalize_new $block
 
+# Wires of nets whose pins changed go now, so that later sessions estimate
+# those nets from global routes like the new ones
+lassign [eco_load_state $build_dir/eco_base.state] base_cells base_pins
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {![dict exists $base_pins [$net getName]] || [dict get $base_pins [$net getName]] ne [eco_net_pin_list $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "ECO edit: wires of $unwired changed nets removed"
+
 eco_write_registers $report_dir/eco_registers.tsv $new_registers
 eco_write_edits $report_dir/eco_edits.rpt $edits
 puts "ECO edit: [expr {[llength $new_registers] / 2}] registers and\
