@@ -89,8 +89,13 @@ puts $out "\"pins\": \[[join $items ,\n]\],"
 # Wiring layers
 # ----------------------------------------------------------------------------
 
+# A routed wire is read through the decoder, which gives the layer of every
+# point and patch. dbWire has no getShapes in Tcl, which only a routed
+# database reaches.
 set signal_wire_layers [dict create]
 set supply_wire_layers [dict create]
+set decoder [odb::dbWireDecoder]
+set drawn [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -104,9 +109,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia]} {
-      dict set signal_wire_layers [[$shape getTechLayer] getName] 1
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $drawn} {
+      dict set signal_wire_layers [[$decoder getLayer] getName] 1
     }
   }
 }
