@@ -32,8 +32,8 @@ $(ECO_REPORTS)/6_final.layout.json: $(ECO_FINAL).odb flow/dump_layout.tcl
 	$(ECO_RUN) DUMP_STAGE=6_final $(OPENROAD) -no_init -exit flow/dump_layout.tcl \
 	  > $(ECO_LOGS)/6_final_dump.log 2>&1 || { rm -f $@; cat $(ECO_LOGS)/6_final_dump.log; exit 1; }
 
-$(ECO_REPORTS)/eco.scan.rpt: $(ECO_REPORTS)/6_final.layout.json scripts/chain_report.py
-	$(PYTHON) scripts/chain_report.py $< $@ \
+$(ECO_REPORTS)/eco.scan.rpt: $(ECO_REPORTS)/6_final.layout.json eco/chain_report.py
+	$(PYTHON) eco/chain_report.py $< $@ \
 	  $(if $(wildcard $(REPORTS)/6_1_cts.scan.rpt),--before $(REPORTS)/6_1_cts.scan.rpt) \
 	  | tee $(ECO_LOGS)/chain_report.log
 
@@ -101,7 +101,7 @@ eco-check-pins: $(ECO_VIEWS)/ddb_channel.lef $(ECO_VIEWS)/ddb_channel.func.sdc $
 
 # New registers against their reference registers, from eco_registers.tsv
 eco-arrivals: $(ECO_FINAL).odb $(ECO_FINAL).spef
-	$(ECO_RUN) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit scripts/eco_arrivals.tcl \
+	$(ECO_RUN) $(OPENROAD) -threads $(NUM_CORES) -no_init -exit eco/arrivals.tcl \
 	  2>&1 | tee $(ECO_LOGS)/eco_arrivals.log
 
 # Release 1.1's loops are timed again in a folder of their own, so that its
@@ -115,7 +115,7 @@ eco-accumulator-compare:
 	FLOW_BUILD=$(ECO_BEFORE) ACCUMULATOR_DB=$(BUILD)/6_final.odb $(OPENROAD) -threads $(NUM_CORES) -no_init -exit \
 	  scripts/accumulator_slack.tcl > $(ECO_LOGS)/accumulator_slack_release_1.1.log 2>&1 || \
 	  { tail -5 $(ECO_LOGS)/accumulator_slack_release_1.1.log; exit 1; }
-	$(PYTHON) scripts/accumulator_compare.py $(ECO_BEFORE)/reports/accumulator_slack.rpt \
+	$(PYTHON) eco/accumulator_compare.py $(ECO_BEFORE)/reports/accumulator_slack.rpt \
 	  $(ECO_REPORTS)/accumulator_slack.rpt --out $(ECO_REPORTS)/accumulator_compare.rst \
 	  | tee $(ECO_REPORTS)/accumulator_compare.rpt
 

@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "accumulator_compare.py"
+SCRIPT = Path(__file__).resolve().parents[1] / "eco" / "accumulator_compare.py"
 CORNER = "SS 0.63 V 100 C, 5% OCV, extracted parasitics"
 
 

@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "chain_report.py"
+SCRIPT = Path(__file__).resolve().parents[1] / "eco" / "chain_report.py"
 CHAINS = 8
 
 
@@ -51,7 +51,7 @@ def test_report_matches_clock_tree_format(tmp_path):
 
 
 def test_report_reads_as_scan_shift_input(tmp_path):
-    sys.path.insert(0, str(SCRIPT.parent))
+    sys.path.insert(0, str(SCRIPT.parents[1] / "scripts"))
     import scan_shift
 
     code, output, report = run_report(tmp_path, traced_chains())

@@ -9,7 +9,7 @@ from pathlib import Path
 from netlists import LVT, Netlist
 
 ROOT = Path(__file__).resolve().parents[1]
-SCRIPT = ROOT / "scripts" / "eco_arrivals.tcl"
+SCRIPT = ROOT / "eco" / "arrivals.tcl"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 FAR_BUFFERS = 8
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_arrivals.tcl  Clock arrivals of new registers against their references
+# arrivals.tcl  Clock arrivals of new registers against their references
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
