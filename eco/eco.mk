@@ -156,12 +156,13 @@ $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(
 ECO_VIEWS      := $(ECO_BUILD)/views
 ECO_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO_VIEWS)/%,$(VIEW_FILES))
 ECO_IMAGE      := $(ECO_REPORTS)/6_final.layout.png
+ECO_MARKED     := $(ECO_REPORTS)/6_final.eco_cells.png
 
 .PHONY: eco-gds eco-views eco-image
 
 eco-gds:   $(ECO_LAYOUT)/6_final.gds
 eco-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/ddb_channel.gds
-eco-image: $(ECO_IMAGE)
+eco-image: $(ECO_IMAGE) $(ECO_MARKED)
 
 $(ECO_STAMPS)/gds.hash: $(ECO_LAYOUT)/6_final.def FORCE
 	$(call content_stamp,$<,$(GDS_CELLS))
@@ -176,6 +177,10 @@ $(ECO_IMAGE): private LOGS := $(ECO_LOGS)
 $(ECO_IMAGE): private REPORTS := $(ECO_REPORTS)
 $(ECO_IMAGE): $(ECO_LAYOUT)/6_final.odb flow/final_image.tcl
 	$(call RUN_STAGE,flow/final_image.tcl,6_final_image)
+
+$(ECO_MARKED): $(ECO_LAYOUT)/6_final.odb eco/image.tcl
+	mkdir -p $(ECO_LOGS) && FLOW_BUILD=$(ECO_LAYOUT) $(OPENROAD) -no_init -exit eco/image.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/6_final_eco_image.log
 
 ECO_VIEW_TARGETS := $(ECO_VIEW_FILES) $(ECO_VIEWS)/ddb_channel.gds $(ECO_VIEWS)/sdc_in/stamp
 $(ECO_VIEW_TARGETS): private export FLOW_BUILD := $(ECO_LAYOUT)
@@ -229,7 +234,7 @@ $(ECO_STAMPS)/signoff.hash: $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) $(ECO_SO
 	  $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) $(ECO_SOURCE)/build/flow/1_synth.v $(ECO_SOURCE)/patched,)
 
 $(ECO_BUILD)/signoff.pass: $(ECO_STAMPS)/signoff.hash $(ECO_LAYOUT)/6_final.gds $(ECO_VIEW_FILES) \
-  $(ECO_VIEWS)/ddb_channel.gds $(ECO_IMAGE) $(ECO_SOURCE)/build/flow/1_synth.v
+  $(ECO_VIEWS)/ddb_channel.gds $(ECO_IMAGE) $(ECO_MARKED) $(ECO_SOURCE)/build/flow/1_synth.v
 	rm -f $@; status=0; mkdir -p $(ECO_LOGS); \
 	$(MAKE) --no-print-directory eco-own-checks > $(ECO_LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(ECO_CONFIG) --out build/signoff_saturated -j $(NUM_CORES) \

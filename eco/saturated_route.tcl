@@ -167,6 +167,12 @@ foreach {step seconds} $::eco_step_times {
 }
 close $channel
 
+set channel [open $report_dir/eco_cells.txt w]
+foreach inst $added {
+  puts $channel [$inst getName]
+}
+close $channel
+
 set channel [open $report_dir/$output.rerouted.rpt w]
 foreach name [lsort [dict keys $route_set]] {
   puts $channel [format "%-60s %s" $name [dict get $route_set $name]]
