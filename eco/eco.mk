@@ -178,9 +178,11 @@ $(ECO_IMAGE): private REPORTS := $(ECO_REPORTS)
 $(ECO_IMAGE): $(ECO_LAYOUT)/6_final.odb flow/final_image.tcl
 	$(call RUN_STAGE,flow/final_image.tcl,6_final_image)
 
-$(ECO_MARKED): $(ECO_LAYOUT)/6_final.odb eco/image.tcl
+# The ECO's cells drawn as marks over release 1.2's cells and SRAMs
+$(ECO_MARKED): $(ECO_LAYOUT)/6_final.odb eco/image.tcl eco/marked_image.py
 	mkdir -p $(ECO_LOGS) && FLOW_BUILD=$(ECO_LAYOUT) $(OPENROAD) -no_init -exit eco/image.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/6_final_eco_image.log
+	$(PYTHON) eco/marked_image.py $(ECO_REPORTS)/6_final.cell_boxes.txt $@ | tee -a $(ECO_LOGS)/6_final_eco_image.log
 
 ECO_VIEW_TARGETS := $(ECO_VIEW_FILES) $(ECO_VIEWS)/ddb_channel.gds $(ECO_VIEWS)/sdc_in/stamp
 $(ECO_VIEW_TARGETS): private export FLOW_BUILD := $(ECO_LAYOUT)

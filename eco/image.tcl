@@ -1,30 +1,42 @@
 # ============================================================================
-# image.tcl  Picture of release 1.2 with the ECO's cells marked
+# image.tcl  Cell boxes of release 1.2 for its marked picture
 # ============================================================================
 
 set build_dir  $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
 read_db $build_dir/6_final.odb
-
-# Every cell that the ECO added, new registers, gates and repair buffers
-set channel [open $report_dir/eco_cells.txt r]
-set names [split [string trim [read $channel]] "\n"]
-close $channel
-if {[llength $names] == 0} {
-  error "eco_cells.txt lists no cell"
-}
 set block [ord::get_db_block]
-foreach name $names {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+
+# Every cell that the ECO added: new registers, gates and repair buffers
+set channel [open $report_dir/eco_cells.txt r]
+set added [dict create]
+foreach name [split [string trim [read $channel]] "\n"] {
+  if {[$block findInst $name] eq "NULL"} {
     error "ECO cell $name is not in the final database"
   }
-  gui::highlight_inst [$inst getName] 0
+  dict set added $name 1
+}
+close $channel
+if {[dict size $added] == 0} {
+  error "eco_cells.txt lists no cell"
 }
 
-# Cells and SRAMs with the signal routing, supply nets off, as for release 1.1
-save_image -resolution 0.1 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {{Misc/Scale bar} true} \
-  $report_dir/6_final.eco_cells.png
+# Die, then one line a cell: kind and box in database units
+set channel [open $report_dir/6_final.cell_boxes.txt w]
+set die [$block getDieArea]
+puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $added [$inst getName]]} {
+    set kind eco
+  } elseif {[$master isBlock]} {
+    set kind macro
+  } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  } else {
+    set kind cell
+  }
+  set box [$inst getBBox]
+  puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $channel
