@@ -4,6 +4,9 @@
 
 # ECO_REPAIR_MODE is func or shift, with SDC_FILES naming that mode's SDC.
 # The session reads ECO_INPUT and writes ECO_OUTPUT in the build folder.
+# Every cell and net of the state file ECO_STATE (written by eco_save_state)
+# that is unchanged is held, so the step serves any ECO on a routed
+# database that has saved its starting state.
 source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] saturated_common.tcl]
 
@@ -38,10 +41,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # What the repair may touch
 # ----------------------------------------------------------------------------
 
-# Cells of release 1.1 and its nets that kept their pins are held, so the
-# repair mends only the ECO's own paths and leaves release 1.1's timing as
-# it was signed off.
-lassign [eco_load_state $build_dir/eco_base.state] base_cells base_pins
+# Cells of the starting state and its nets that kept their pins are held,
+# so the repair mends only the ECO's own paths and leaves the timing of the
+# signed-off release as it was.
+set state_file [expr {[info exists ::env(ECO_STATE)] ? $::env(ECO_STATE) : "$build_dir/eco_base.state"}]
+lassign [eco_load_state $state_file] base_cells base_pins
 set held_cells 0
 set held_nets 0
 foreach inst [$block getInsts] {
@@ -58,7 +62,7 @@ foreach net [$block getNets] {
     incr held_nets
   }
 }
-puts "ECO $mode: $held_cells cells and $held_nets nets of release 1.1 held"
+puts "ECO $mode: $held_cells cells and $held_nets nets of the starting state held"
 
 # ----------------------------------------------------------------------------
 # Parasitics
