@@ -490,14 +490,6 @@ ci-function:
 	  --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
 	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/function.log
 
-# Release 1.2's patched copy: lock, design and bench of its configuration,
-# on a fourth thread
-ci-saturated: $(ECO_SOURCE)/patched
-	mkdir -p $(CI_OUT)
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 1 \
-	  --out $(CI_OUT)/saturated | tee $(CI_OUT)/saturated.log
-	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/saturated.log
-
 # Every flow stage built for CI runs on the flow's two threads
 ci-floorplan ci-early: NUM_CORES = $(CI_FLOW_CORES)
 

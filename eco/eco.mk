@@ -245,3 +245,14 @@ $(ECO_BUILD)/signoff.pass: $(ECO_STAMPS)/signoff.hash $(ECO_LAYOUT)/6_final.gds 
 	cat $(ECO_LOGS)/own_checks.log; \
 	if [ $$status = 0 ]; then cp $(ECO_STAMPS)/signoff.hash $@; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The patched copy's lock, design and bench, on CI's fourth thread
+ci-saturated: $(ECO_SOURCE)/patched
+	mkdir -p $(CI_OUT)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 1 \
+	  --out $(CI_OUT)/saturated | tee $(CI_OUT)/saturated.log
+	grep -q "^SIGNOFF PARTIAL" $(CI_OUT)/saturated.log
