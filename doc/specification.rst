@@ -928,7 +928,8 @@ below.
 ============================== =============
 Target                         Release 1.2
 ============================== =============
-Cells added plus cells resized at most 250
+Cells added                    at most 250
+Cells resized                  0
 Nets rerouted                  at most 1,500
 Cells moved                    0
 ============================== =============
@@ -938,5 +939,7 @@ of release 1.1 the repair ECO added 106 cells and rerouted 712 nets for six
 hold misses, and the flag adds about 20 functional path ends between clock
 gates. The 24 scan flip-flops and about 20 gates of the change take about
 10.5 um2, or 0.04 points of the 29,416 um2 core, before repair cells.
-Resized cells keep their places. The ECO has not yet been run, so no
+The ECO resizes no cell of release 1.1, because its repair holds every one
+of them and mends only the ECO's own paths, so the bound on resized cells is
+0 and the bound on added cells carries the whole estimate. The ECO has not yet been run, so no
 figure of release 1.2 is given.

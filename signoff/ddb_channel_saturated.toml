@@ -26,12 +26,15 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_solve._4874__18"]
 reason = "the tie cells that held record bit 22 low lose their loads to the new record register and are removed"
 
-# Release 1.2's own targets: cells added and resized, nets rerouted, and no
-# start cell moved
+# Release 1.2's own targets: cells added, nets rerouted, and no start cell
+# resized or moved
 [[goal]]
-figure = "cells_changed"
-value  = "cells_added + cells_resized"
+figure = "cells_added"
 max    = 250
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
