@@ -57,7 +57,7 @@ $(ECO_SOURCE)/build/flow/1_synth.v: $(ECO_SOURCE)/patched
 ECO_FUNC_MARGIN  ?= 8
 ECO_SHIFT_MARGIN ?= 10
 ECO_BASE         ?= $(BUILD)
-ECO_TCL          := eco/saturated_common.tcl flow/corners.tcl flow/common.tcl flow/eco_common.tcl \
+SATURATED_TCL          := eco/saturated_common.tcl flow/corners.tcl flow/common.tcl flow/eco_common.tcl \
                     flow/extract.tcl $(SDC_ALL)
 ECO_REPORTS      := $(ECO_LAYOUT)/reports
 ECO_LOGS         := $(ECO_LAYOUT)/logs
@@ -68,42 +68,42 @@ eco-edit:  $(ECO_LAYOUT)/7_1_edit.odb
 eco-route: $(ECO_LAYOUT)/6_4_eco.odb
 eco-final: $(ECO_LAYOUT)/6_final.odb
 
-ECO_SESSION = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
+SATURATED_SESSION = mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
   FLOW_BUILD=$(ECO_LAYOUT) ECO_BASE=$(ECO_BASE) NUM_CORES=$(2) $(3) \
   $(OPENROAD) -threads $(2) -no_init -exit $(1) 2>&1 | tee -a $(ECO_LOGS)/$(4).log
 
 $(ECO_STAMPS)/edit.hash: $(ECO_BASE)/6_final.odb FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call content_stamp,$< eco/saturated_edit.tcl $(ECO_TCL),)
+	$(call content_stamp,$< eco/saturated_edit.tcl $(SATURATED_TCL),)
 
 $(ECO_STAMPS)/func.hash: $(ECO_LAYOUT)/7_1_edit.odb FORCE
-	$(call content_stamp,$< eco/saturated_repair.tcl $(ECO_TCL),$(ECO_FUNC_MARGIN))
+	$(call content_stamp,$< eco/saturated_repair.tcl $(SATURATED_TCL),$(ECO_FUNC_MARGIN))
 
 $(ECO_STAMPS)/shift.hash: $(ECO_LAYOUT)/7_2_func.odb FORCE
-	$(call content_stamp,$< eco/saturated_repair.tcl $(ECO_TCL),$(ECO_SHIFT_MARGIN))
+	$(call content_stamp,$< eco/saturated_repair.tcl $(SATURATED_TCL),$(ECO_SHIFT_MARGIN))
 
 $(ECO_STAMPS)/route.hash: $(ECO_LAYOUT)/7_3_shift.odb FORCE
 	$(call content_stamp,$< eco/saturated_route.tcl eco/saturated_check.tcl flow/eco_check.tcl \
-	  flow/eco_round.tcl $(ECO_TCL),$(ECO_ROUNDS))
+	  flow/eco_round.tcl $(SATURATED_TCL),$(ECO_ROUNDS))
 
 $(ECO_STAMPS)/finish.hash: $(ECO_LAYOUT)/6_4_eco.odb FORCE
-	$(call content_stamp,$< flow/finish.tcl flow/shift_hold.tcl scripts/port_arrivals.tcl $(ECO_TCL),)
+	$(call content_stamp,$< flow/finish.tcl flow/shift_hold.tcl scripts/port_arrivals.tcl $(SATURATED_TCL),)
 
 # The edits, with release 1.1's cells and nets kept for the later stages
 $(ECO_LAYOUT)/7_1_edit.odb: $(ECO_STAMPS)/edit.hash
 	rm -f $(ECO_LOGS)/7_1_edit.log
-	$(call ECO_SESSION,eco/saturated_edit.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),7_1_edit)
+	$(call SATURATED_SESSION,eco/saturated_edit.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),7_1_edit)
 
 # Repair of the new paths, functional mode first, then shift mode with
 # every clock gate's test enable held at 0
 $(ECO_LAYOUT)/7_2_func.odb: $(ECO_STAMPS)/func.hash
 	rm -f $(ECO_LOGS)/7_2_func.log
-	$(call ECO_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_REPAIR_MODE=func \
+	$(call SATURATED_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_REPAIR_MODE=func \
 	  ECO_HOLD_MARGIN=$(ECO_FUNC_MARGIN) ECO_INPUT=7_1_edit ECO_OUTPUT=7_2_func,7_2_func)
 
 $(ECO_LAYOUT)/7_3_shift.odb: $(ECO_STAMPS)/shift.hash
 	rm -f $(ECO_LOGS)/7_3_shift.log
-	$(call ECO_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_REPAIR_MODE=shift \
+	$(call SATURATED_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_REPAIR_MODE=shift \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_INPUT=7_2_func ECO_OUTPUT=7_3_shift,7_3_shift)
 
 # Route of the changed nets with every other wire held, the spacing rounds
@@ -112,26 +112,26 @@ $(ECO_LAYOUT)/7_3_shift.odb: $(ECO_STAMPS)/shift.hash
 # renamed once both modes meet timing.
 $(ECO_LAYOUT)/6_4_eco.odb: $(ECO_STAMPS)/route.hash
 	rm -f $(ECO_LOGS)/6_4_eco.log $(ECO_LAYOUT)/6_4_eco_[0-9]* $(ECO_REPORTS)/6_4_eco_[0-9]*
-	$(call ECO_SESSION,eco/saturated_route.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
+	$(call SATURATED_SESSION,eco/saturated_route.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
 	  ECO_INPUT=7_3_shift ECO_OUTPUT=6_4_eco_1,6_4_eco)
 	round=1; \
 	while true; do \
-	  $(call ECO_SESSION,flow/eco_check.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK=6_4_eco_$$round,6_4_eco); \
+	  $(call SATURATED_SESSION,flow/eco_check.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK=6_4_eco_$$round,6_4_eco); \
 	  if [ ! -s $(ECO_REPORTS)/6_4_eco_$$round.marked.rpt ]; then break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
 	    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(ECO_LOGS)/6_4_eco.log; \
 	    exit 1; \
 	  fi; \
 	  next=$$((round + 1)); \
-	  $(call ECO_SESSION,flow/eco_round.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
+	  $(call SATURATED_SESSION,flow/eco_round.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
 	    ECO_INPUT=6_4_eco_$$round ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
-	  $(call ECO_SESSION,flow/eco_extract.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair \
+	  $(call SATURATED_SESSION,flow/eco_extract.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair \
 	    ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
 	  round=$$next; \
 	done; \
-	$(call ECO_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK_MODE=func \
+	$(call SATURATED_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK_MODE=func \
 	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
-	$(call ECO_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_CHECK_MODE=shift \
+	$(call SATURATED_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_CHECK_MODE=shift \
 	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
 	cp $(ECO_LAYOUT)/6_4_eco_$$round.spef $(ECO_LAYOUT)/6_4_eco.spef; \
 	cp $(ECO_LAYOUT)/6_4_eco_$$round.odb $(ECO_LAYOUT)/6_4_eco.odb
@@ -140,8 +140,8 @@ $(ECO_LAYOUT)/6_4_eco.odb: $(ECO_STAMPS)/route.hash
 # finish stage on the ECO's folder
 $(ECO_LAYOUT)/6_final.odb: $(ECO_STAMPS)/finish.hash
 	rm -f $(ECO_LOGS)/6_final.log
-	$(call ECO_SESSION,flow/finish.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),6_final)
-	$(call ECO_SESSION,flow/shift_hold.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) SHIFT_STAGE=6_final \
+	$(call SATURATED_SESSION,flow/finish.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC),6_final)
+	$(call SATURATED_SESSION,flow/shift_hold.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) SHIFT_STAGE=6_final \
 	  SHIFT_PARASITICS=spef SHIFT_HOLD_MARGIN=,6_final_shift_hold)
 
 $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
