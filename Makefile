@@ -196,6 +196,10 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/route.hash
 	  $(OPENROAD) -threads $(ROUTE_CORES) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/6_3_route.log
 
 # The timing ECO on the routed database; unchanged where timing is met.
+# Where nothing misses, the stage copies the routed database, and the copy
+# keeps the routed file's date, so the output is touched: otherwise it
+# stays older than its stamp after a rerun, and every later make runs the
+# stage again.
 # ECO_MODE=swap (default) changes only LVT and SLVT flavours and keeps every
 # wire. ECO_MODE=repair adds buffers and resizes, then reroutes the changed
 # nets and those blocking a changed cell's pins while every other wire is
@@ -247,6 +251,7 @@ $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.hash
 	  fi; \
 	  input=$$output; \
 	done
+	touch $@ $(BUILD)/6_4_eco.spef
 
 # The spacing rounds alone, on a repair's first route already in the build
 # folder as 6_4_eco_1.odb with its spef and reports. That first route takes
