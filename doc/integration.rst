@@ -426,5 +426,30 @@ Release 1.2 is made by a functional ECO on the routed database of release
 1.1. Its views have the file names of section 2 and are written to
 ``build/eco/views/`` from the ECO's final database, while ``build/views/``
 keeps those of release 1.1. The 24 new scan flip-flops lengthen the chains,
-so their lengths differ from the table of section 7. The measured figures
-of sections 4, 7 and 8 are those of release 1.1.
+so their lengths differ from the table of section 7, as listed below (run
+19). The other measured figures of sections 4, 7 and 8 are those of
+release 1.1.
+
+===== ============ ============ ========
+Chain Release 1.1  Release 1.2  Inverted
+===== ============ ============ ========
+0     1,703        1,703        yes
+1     1,701        1,701        yes
+2     1,699        1,700        no
+3     1,698        1,698        no
+4     1,702        1,713        yes
+5     1,699        1,706        no
+6     1,705        1,709        yes
+7     1,698        1,699        yes
+===== ============ ============ ========
+
+The inversion is that of release 1.2, which ``make eco-scan-shift`` found
+when it shifted each chain end to end on release 1.2's final netlist. The
+longest chain sets a full load at 1,713 shift cycles.
+
+At the block's pins release 1.2 times as release 1.1 does: its clk
+insertion is 328.6 ps at SS with 46.2 ps of skew, port registers lie within
+16.1 ps of the mean arrival, hold is +2.8 ps at FF in both modes, and the
+static IR drop is 2.49% (17.5 mV) on the worst rail. The views of release
+1.2 were checked against its flat block and the release 1.0 pin table like
+those of release 1.1.

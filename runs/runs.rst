@@ -39,7 +39,20 @@ extraction after detailed route, hold at FF).
 16 2026-12-25   8a3ed91 GDS, sign-off   +23.8     0         +1.4   0        0   17,848 (61%)
 17 2026-12-25   c482da0 GDS, sign-off   +26.6     0         +2.1   0        0   17,970 (61%)
 18 2026-12-26   8508be9 GDS, sign-off   +24.1     0         +0.7   0        0   17,964 (61%)
+19 2026-12-26   ee9c2ca GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
+
+Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
+Run 19a is the development of the ECO on run 17's build, and run 19 the ECO
+on run 19's own rebuild of release 1.1 above. The figures are those of
+their sign-off runs, and area is the ECO's final ``report_design_area``.
+
+=== ============ ======= =============== ========= ========= ====== ======== === ===============
+#   Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
+=== ============ ======= =============== ========= ========= ====== ======== === ===============
+19a 2026-12-26   d24f5e8 ECO, sign-off   +24.9     0         +2.1   n/a      0   17,983 (61%)
+19  2026-12-26   8334ec4 ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
+=== ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
 =========
@@ -76,3 +89,5 @@ extraction after detailed route, hold at FF).
 * Run 18: ``18_margin_trial.rst`` (a trial: functional hold margin of
   9 ps at global route with the repair ECO in the flow; commit 8508be9 is
   that record's diff on cfd802e and is not in this history)
+* Runs 19a and 19: ``19_saturation_eco.rst`` (release 1.2, the
+  saturation flag ECO, and run 19's rebuild of release 1.1)

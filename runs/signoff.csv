@@ -17,16 +17,15 @@ ddb_channel,wire_length_um,546112
 ddb_channel_saturated,bench_cycles,9231
 ddb_channel_saturated,bench_pixels_per_kcycle,1000
 ddb_channel_saturated,cell_area_um2,12255.8
-ddb_channel_saturated,cells_changed,78
 ddb_channel_saturated,core_area_um2,29416
 ddb_channel_saturated,die_area_um2,30948.7
 ddb_channel_saturated,excepted_endpoints,438
 ddb_channel_saturated,exceptions,17
-ddb_channel_saturated,hold_slack_ns,0.002064
+ddb_channel_saturated,hold_slack_ns,0.002757
 ddb_channel_saturated,max_delays_ns,0.889
 ddb_channel_saturated,period_ns,0.889
-ddb_channel_saturated,power_mw,105.023
-ddb_channel_saturated,setup_slack_ns,0.024882
+ddb_channel_saturated,power_mw,105.016
+ddb_channel_saturated,setup_slack_ns,0.019764
 ddb_channel_saturated,synth_cells,73494
 ddb_channel_saturated,timed_endpoints,56862
-ddb_channel_saturated,wire_length_um,546784
+ddb_channel_saturated,wire_length_um,546754

@@ -14,6 +14,26 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
 ## Status
 
+Release 1.2 adds the saturation flag in record bit 22 and the revision 1 in
+the ID register (0x0DDB0104), as a functional ECO on release 1.1's final
+database, with release 1.1's pins, outline, port budgets and frozen design
+unchanged. It is judged by `signoff/ddb_channel_saturated.toml`. Run 19
+(record `runs/19_saturation_eco.rst`) rebuilt release 1.1 from a clean
+checkout of ee9c2ca with `make signoff` (SIGNOFF PASS at `ddb_channel`, 29
+passed, every own check passing, its figures within 2% of run 17's), and
+then built and judged the ECO in the same build folder with `make signoff`
+of 8334ec4. There every check of `ddb_channel_saturated` but `record`
+passed (29 passed), in both modes at every corner, with equiv and rtl
+proving the ECO's netlist against the patched RTL, and every own check
+passed on the ECO's database; `record` failed on a row of a goal figure
+that the configuration had dropped after the development run recorded it.
+`signoff run --record` alone on the same build then gave SIGNOFF PASS
+(29 passed) and renewed its rows in `runs/signoff.csv`. The ECO added 78 cells (24 scan flip-flops, 48 gates, 6
+repair cells), removed one tie cell, resized and moved none, and rerouted
+427 nets (sign-off's count). Release 1.2 keeps release 1.1's hold (+2.8 ps
+at FF on the rebuild) and loses 5.5 ps of setup at SS on lane 3's
+accumulator (+19.8 ps).
+
 Release 1.1 is signed off. Run 17, one `make signoff NUM_CORES=8
 ROUTE_CORES=12` from a clean checkout of commit c482da0 (record
 `runs/17_closing_signoff.rst`), ended in SIGNOFF PASS at `ddb_channel` with
@@ -47,6 +67,31 @@ those of the repair ECO from cfd802e, and those of run 18 from 8508be9
 (cfd802e with the diff given in its record).
 
 ![Final layout, run 17](runs/img/17_final_layout.png)
+
+## Release 1.2
+
+Release 1.2 (run 19, ECO built by 8334ec4 on its own rebuild of release
+1.1 from ee9c2ca) is set against release 1.1 (run 17, c482da0) below.
+Timing and clock figures are those of the sign-off runs, the others of the
+own checks.
+
+| Figure | Release 1.1, run 17 | Release 1.2, run 19 | Source |
+|---|---|---|---|
+| Record bit 22, ID | 0, 0x0DDB0004 | saturation flag, 0x0DDB0104 | patched bench, 12 of 12 runs |
+| Setup at SS, TT, FF | +26.6, +137.9, +202.5 ps | +19.8, +140.5, +197.9 ps | signoff slack check |
+| Hold at SS, TT, FF, both modes | +14.4, +7.3, +2.1 ps | +15.3, +8.0, +2.8 ps | signoff slack check |
+| Accumulator loops, worst per lane 0 to 3 | +130.0, +177.5, +199.0, +54.0 ps | +127.9, +177.1, +198.7, +46.5 ps | `make eco-own-checks` (before: run 19's rebuild, +131.1, +176.9, +199.3, +52.1) |
+| clk skew and mean insertion at SS | 46.9, 328.4 ps | 46.2, 328.6 ps | signoff clocks check |
+| New registers' clock arrival against their reference registers | n/a | 24 of 24 within 10 ps, worst 0.5 ps | `make eco-arrivals` |
+| Cells added, removed, resized, moved; nets rerouted | n/a | 78, 1, 0, 0; 427 (goals 250, 0, 0; 1,500) | signoff frozen and goals checks |
+| Utilization after routing | 61.1% | 61.1% | signoff placement check |
+| Hold delay cells | 3,777 | 3,781 | `make eco-hold-cells` |
+| Power, workload | 105.0 mW | 105.0 mW | signoff power check |
+| Static IR drop | 2.49% (17.5 mV) | 2.49% (17.5 mV) | signoff ir check |
+| Scan chains 0 to 7 | 1703, 1701, 1699, 1698, 1702, 1699, 1705, 1698 | 1703, 1701, 1700, 1698, 1713, 1706, 1709, 1699 | `make eco-scan-shift`, 8 of 8 shifted |
+| Pins, outline, port budgets | release 1.0 table | release 1.0 table | `make eco-check-pins` |
+
+![Release 1.2 with the ECO's cells marked, run 19](runs/img/19_eco_cells.png)
 
 ## Targets and results
 
@@ -84,6 +129,19 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
 
 ## Closed
 
+- Release 1.2, the saturation flag in record bit 22 and the ID revision, as
+  a functional ECO on release 1.1's final database (run 19, record
+  `runs/19_saturation_eco.rst`). The patches in `eco/patches` (RTL, model,
+  case generator, bench) apply to a copy synthesized with the frozen
+  settings (`make eco-source`, `make eco-synth`). The ECO's scripts
+  (`eco/saturated_*.tcl`) find the clamp selects by their function, the
+  lane select, the tie cell and the ID decode by query, put each new scan
+  flip-flop on its reference register's leaf clock net beside it and stitch
+  it before that register, repair the new paths in both modes (shift mode
+  with every clock gate's test enable at 0) with release 1.1 held, and
+  reroute only the changed nets with every other wire held. On the patched
+  copy the bench, coverage (100% lines, 99.0% branches) and mutants (96.7%
+  and 95.0%) pass, and the patched bench reads ID as 0x0DDB0104.
 - Specification, interface, design review table and integration notes in
   `doc/`. The integration notes give the views and how to build them, the
   clock insertion delays and skew, port budgets, reset lengths, scan chains,
@@ -142,6 +200,16 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
 
 ## Open
 
+- Release 1.2: run 19's `make signoff` ran as `make signoff` of ee9c2ca
+  (release 1.1) and then of 8334ec4 (release 1.2) in one build folder,
+  after a start at 71725a7 that failed at once because `eco/eco.mk`
+  replaced two make variables of the repair ECO; it is not one
+  uninterrupted command of one commit. The mutant draws of sign-off did not
+  fall in the new logic; 21 hand-built mutants there were all killed by the
+  patched bench in a scratch build that is not kept. The repair ECO does
+  not yet use the shift-mode repair step on a routed database
+  (`eco/saturated_repair.tcl`, made for that reuse), which the hold-cell
+  aim of release 1.1 needs.
 - Release 1.1 misses three of its aims after three attempts (runs 15, 16
   and 17), and is released with them listed:
   - Hold delay cells: 3,777 in run 17 (best 3,656, run 16; release 1.0
@@ -219,7 +287,9 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   took 540 s of it (19:53:40 to 20:02:40 UTC), after synthesis,
   floorplan, power grid and scan (about 170 s). From a clean clone of
   71af501 it passed in 860 s under `nice`, beside a detailed route of 12
-  threads. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
+  threads. With release 1.2's job (the patched copy's lock, design and
+  bench on a fourth thread), from a clean clone of d24f5e8 with an empty
+  HOME, it passed in 866 s under `nice` beside run 19's detailed route. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
   earlier machine (`runs/10_ci_time.rst`). Global placement of about 80,000
   cells, mostly on one thread, sets the floor on every machine; only a
   shorter placement, one the flow does not build, would bring CI under 20
@@ -247,5 +317,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest.
 | `make hold-cells` | hold delay cells of the build by the path they mend and the stage that added them, `build/flow/reports/hold_cells.rpt` |
 | `make check-pins` | outline, every pin's layer, edge and position, and every port budget of the views' LEF and SDC against the release 1.0 table, printing each difference |
 | `python3 model/gen_cases.py` | regenerates the bench cases |
+| `make eco-source`, `make eco-synth` | release 1.2's patched copy in `build/eco/src` and its synthesis |
+| `make signoff-saturated` | release 1.2: the ECO on release 1.1's final database, its views in `build/eco/views`, its own checks (`make eco-own-checks`) and `signoff run signoff/ddb_channel_saturated.toml`; `make signoff` runs it after release 1.1's |
 
 Build products go to `build/`, which is not committed.
