@@ -197,7 +197,31 @@ database (``make eco-own-checks``: floorplan, accumulator slack, hold
 cells, scan shift, reset run, SLVT share, views, pins, new registers'
 arrivals and the accumulator table). ``signoff run signoff/ddb_channel_saturated.toml --record`` then ran alone
 on the same build (20 min) and gave SIGNOFF PASS, 29 passed, writing 15
-figures to ``runs/signoff.csv`` in place of run 19a's 16.
+figures to ``runs/signoff.csv`` in place of run 19a's 16. With those rows
+committed (c8692fd), ``make signoff`` of c8692fd in the same folder built
+nothing of either release but release 1.2's patched copy and its
+synthesis (their stamp hashes the Makefile, which d5d2fc3 had changed),
+and judged release 1.2 again beside its own checks::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ddb_channel_saturated: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+    ECO OWN CHECKS PASS
+
+``signoff run signoff/ddb_channel.toml --release`` on release 1.1's build of
+run 19, beside that sign-off run, gave SIGNOFF PASS (29 passed).
+``signoff run signoff/ddb_channel_saturated.toml --release`` on the same
+build then gave SIGNOFF PASS (30 passed, 4 not applicable).
+
+4.4 CI
+------
+
+``bash .ci/run`` with an empty HOME passed from clean clones of d24f5e8
+(866 s, under ``nice`` beside run 19's detailed route) and c8692fd (931 s,
+beside a sign-off run). Its new job applies the patches to a copy and runs
+``signoff run signoff/ddb_channel_saturated.toml --only lock,design,bench``
+on a fourth thread (design 14 of 14, bench 16 of 16; lock is not
+applicable where no locked folder is beside the checkout).
 
 5 Release 1.2 against release 1.1
 =================================
@@ -257,8 +281,9 @@ each of the ECO's 78 cells marked in red (``eco/marked_image.py``).
 =================
 
 - ``make signoff`` of run 19 did not run as one command of one commit: it
-  ran at ee9c2ca for release 1.1 and at 8334ec4 for release 1.2 in the
-  same build folder, after a failed start at 71725a7 (section 4.2).
+  ran at ee9c2ca for release 1.1, at 8334ec4 for release 1.2 and at
+  c8692fd for release 1.2's sign-off with renewed record rows, in the same
+  build folder, after a failed start at 71725a7 (section 4.2).
 - The mutant draws of sign-off never fell in the new logic (default draw
   and seeds 1, 2 and 3). The 21 mutants of the new logic built by hand in
   a scratch build outside the repository (flag register, its OR terms,

@@ -28,7 +28,13 @@ proving the ECO's netlist against the patched RTL, and every own check
 passed on the ECO's database; `record` failed on a row of a goal figure
 that the configuration had dropped after the development run recorded it.
 `signoff run --record` alone on the same build then gave SIGNOFF PASS
-(29 passed) and renewed its rows in `runs/signoff.csv`. The ECO added 78 cells (24 scan flip-flops, 48 gates, 6
+(29 passed) and renewed its rows in `runs/signoff.csv`, and `make signoff`
+of c8692fd in the same folder judged release 1.2 again with them: SIGNOFF
+PASS at `ddb_channel_saturated` (30 passed) with every own check passing,
+and nothing of release 1.1 built again. `signoff run --release` on the same
+build gave SIGNOFF PASS at `ddb_channel` (29 passed) and at
+`ddb_channel_saturated` (30 passed), so release 1.2 is signed off on run
+19's build. The ECO added 78 cells (24 scan flip-flops, 48 gates, 6
 repair cells), removed one tie cell, resized and moved none, and rerouted
 427 nets (sign-off's count). Release 1.2 keeps release 1.1's hold (+2.8 ps
 at FF on the rebuild) and loses 5.5 ps of setup at SS on lane 3's
@@ -62,7 +68,8 @@ but saved only 60 hold cells and is not released (`runs/18_margin_trial.rst`).
 
 Release 1.0 is run 14, one `make signoff` of b4a087f judged at ca5e04b,
 record `runs/14_closing_signoff.rst`. Figures below name their run; the
-README's figures come from commits c482da0 (run 17) and b4a087f (run 14),
+README's figures come from commits ee9c2ca, 8334ec4 and c8692fd (run 19,
+release 1.1 rebuilt and release 1.2), c482da0 (run 17) and b4a087f (run 14),
 those of the repair ECO from cfd802e, and those of run 18 from 8508be9
 (cfd802e with the diff given in its record).
 
@@ -200,11 +207,12 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
 
 ## Open
 
-- Release 1.2: run 19's `make signoff` ran as `make signoff` of ee9c2ca
-  (release 1.1) and then of 8334ec4 (release 1.2) in one build folder,
+- Release 1.2: run 19's build was made by `make signoff` of ee9c2ca
+  (release 1.1), then of 8334ec4 (release 1.2) and then of c8692fd (release
+  1.2's sign-off again, with renewed record rows) in one build folder,
   after a start at 71725a7 that failed at once because `eco/eco.mk`
-  replaced two make variables of the repair ECO; it is not one
-  uninterrupted command of one commit. The mutant draws of sign-off did not
+  replaced two make variables of the repair ECO. No uninterrupted `make
+  signoff` of one commit has built both releases yet. The mutant draws of sign-off did not
   fall in the new logic; 21 hand-built mutants there were all killed by the
   patched bench in a scratch build that is not kept. The repair ECO does
   not yet use the shift-mode repair step on a routed database
@@ -289,7 +297,9 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   71af501 it passed in 860 s under `nice`, beside a detailed route of 12
   threads. With release 1.2's job (the patched copy's lock, design and
   bench on a fourth thread), from a clean clone of d24f5e8 with an empty
-  HOME, it passed in 866 s under `nice` beside run 19's detailed route. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
+  HOME, it passed in 866 s under `nice` beside run 19's detailed route,
+  and from a clean clone of c8692fd in 931 s under `nice` beside a
+  sign-off run. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
   earlier machine (`runs/10_ci_time.rst`). Global placement of about 80,000
   cells, mostly on one thread, sets the floor on every machine; only a
   shorter placement, one the flow does not build, would bring CI under 20
