@@ -910,15 +910,17 @@ leaf clock net of a reference register behind the same clock gate, places
 it beside that register and stitches it into the scan chain between two
 flip-flops of that leaf. Bit 8 of the ID read path gets a gate from the ID
 decode, because the decode reaches only the read-data bits that are 1 and
-there is no constant to change. The tie cells that drove record bit 22 are
-removed. Only the changed nets are rerouted, with every other wire held.
+there is no constant to change. The tie cell that drove record bit 22 into
+the record FIFO is removed, and its net is driven from the new record
+register. Only the changed nets are rerouted, with every other wire held,
+together with the nets whose wiring would block a new cell's pins.
 Hold and setup are then repaired in both modes, and the shift-mode hold
 step holds the test enable of every clock gate at 0.
 
 Release 1.2 is judged with ``signoff/ddb_channel_saturated.toml``, which
 includes the same locked limits. Its [frozen] table is taken from the final
 database of release 1.1 and keeps the ports, the pins and their order, the
-outline and the placement of every start cell, the removed tie cells
+outline and the placement of every start cell, the removed tie cell
 excepted. Sign-off must pass in both modes at every corner, with equivalence
 and the rtl check proving the ECO's netlist against the patched RTL, and
 every own check must pass on the ECO's database, the pin check against the
