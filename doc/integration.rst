@@ -426,8 +426,8 @@ Release 1.2 is made by a functional ECO on the routed database of release
 1.1. Its views have the file names of section 2 and are written to
 ``build/eco/views/`` from the ECO's final database, while ``build/views/``
 keeps those of release 1.1. The 24 new scan flip-flops lengthen the chains,
-so their lengths differ from the table of section 7, as listed below (run
-19). The other measured figures of sections 4, 7 and 8 are those of
+so their lengths differ from the table of section 7, as listed below (runs
+19 and 20). The other measured figures of sections 4, 7 and 8 are those of
 release 1.1.
 
 ===== ============ ============ ========

@@ -943,7 +943,9 @@ gates. The 24 scan flip-flops and about 20 gates of the change take about
 10.5 um2, or 0.04 points of the 29,416 um2 core, before repair cells.
 The ECO resizes no cell of release 1.1, because its repair holds every one
 of them and mends only the ECO's own paths, so the bound on resized cells is
-0 and the bound on added cells carries the whole estimate. Release 1.2 is the ECO of run 19 on that run's rebuild of release 1.1.
+0 and the bound on added cells carries the whole estimate. Release 1.2 is the ECO of run 19 on that run's rebuild of release 1.1,
+made again with the same result by run 20, one ``make signoff`` from a
+clean checkout that rebuilt release 1.1 and built the ECO on it.
 It added 78 cells (24 scan flip-flops, 48 gates and 6 repair cells),
 removed one tie cell, resized and moved none, and rerouted 427 nets. Its
 figures against release 1.1, and what its sign-off runs gave, are in the

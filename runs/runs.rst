@@ -40,11 +40,13 @@ extraction after detailed route, hold at FF).
 17 2026-12-25   c482da0 GDS, sign-off   +26.6     0         +2.1   0        0   17,970 (61%)
 18 2026-12-26   8508be9 GDS, sign-off   +24.1     0         +0.7   0        0   17,964 (61%)
 19 2026-12-26   ee9c2ca GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
+20 2026-12-26   366f5ac GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
 Run 19a is the development of the ECO on run 17's build, and run 19 the ECO
-on run 19's own rebuild of release 1.1 above. The figures are those of
+on run 19's own rebuild of release 1.1 above. Run 20 is one ``make signoff`` that
+rebuilt release 1.1 (above) and built the ECO on it. The figures are those of
 their sign-off runs, and area is the ECO's final ``report_design_area``.
 
 === ============ ======= =============== ========= ========= ====== ======== === ===============
@@ -52,6 +54,7 @@ their sign-off runs, and area is the ECO's final ``report_design_area``.
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 19a 2026-12-26   d24f5e8 ECO, sign-off   +24.9     0         +2.1   n/a      0   17,983 (61%)
 19  2026-12-26   8334ec4 ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
+20  2026-12-26   366f5ac ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -91,3 +94,5 @@ their sign-off runs, and area is the ECO's final ``report_design_area``.
   that record's diff on cfd802e and is not in this history)
 * Runs 19a and 19: ``19_saturation_eco.rst`` (release 1.2, the
   saturation flag ECO, and run 19's rebuild of release 1.1)
+* Run 20: ``20_closing_signoff.rst`` (one clean ``make signoff`` of
+  releases 1.1 and 1.2, the same databases as run 19)

@@ -17,28 +17,29 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 Release 1.2 adds the saturation flag in record bit 22 and the revision 1 in
 the ID register (0x0DDB0104), as a functional ECO on release 1.1's final
 database, with release 1.1's pins, outline, port budgets and frozen design
-unchanged. It is judged by `signoff/ddb_channel_saturated.toml`. Run 19
-(record `runs/19_saturation_eco.rst`) rebuilt release 1.1 from a clean
-checkout of ee9c2ca with `make signoff` (SIGNOFF PASS at `ddb_channel`, 29
-passed, every own check passing, its figures within 2% of run 17's), and
-then built and judged the ECO in the same build folder with `make signoff`
-of 8334ec4. There every check of `ddb_channel_saturated` but `record`
-passed (29 passed), in both modes at every corner, with equiv and rtl
-proving the ECO's netlist against the patched RTL, and every own check
-passed on the ECO's database; `record` failed on a row of a goal figure
-that the configuration had dropped after the development run recorded it.
-`signoff run --record` alone on the same build then gave SIGNOFF PASS
-(29 passed) and renewed its rows in `runs/signoff.csv`, and `make signoff`
-of c8692fd in the same folder judged release 1.2 again with them: SIGNOFF
-PASS at `ddb_channel_saturated` (30 passed) with every own check passing,
-and nothing of release 1.1 built again. `signoff run --release` on the same
-build gave SIGNOFF PASS at `ddb_channel` (29 passed) and at
-`ddb_channel_saturated` (30 passed), so release 1.2 is signed off on run
-19's build. The ECO added 78 cells (24 scan flip-flops, 48 gates, 6
-repair cells), removed one tie cell, resized and moved none, and rerouted
-427 nets (sign-off's count). Release 1.2 keeps release 1.1's hold (+2.8 ps
-at FF on the rebuild) and loses 5.5 ps of setup at SS on lane 3's
-accumulator (+19.8 ps).
+unchanged. It is judged by `signoff/ddb_channel_saturated.toml`. Both
+releases are signed off from one clean build: run 20 (record
+`runs/20_closing_signoff.rst`), one `make signoff` of 366f5ac in a fresh
+clone with an empty build folder, 2 h 55 min, exit status 0, rebuilt
+release 1.1 to GDS and signed it off (SIGNOFF PASS at `ddb_channel`, 29
+passed, every own check passing, record within 2% of run 17), then built
+the ECO on that database and signed it off (SIGNOFF PASS at
+`ddb_channel_saturated`, 30 passed, in both modes at every corner, with
+equiv and rtl proving the ECO's netlist against the patched RTL, and every
+own check passing on the ECO's database). `signoff run --record` alone for
+`ddb_channel_saturated` then passed (29 passed) and wrote the values that
+`runs/signoff.csv` already held, and `signoff run --release` gave SIGNOFF
+PASS at `ddb_channel` (29 passed) and at `ddb_channel_saturated` (30
+passed). The ECO added 78 cells (24 scan flip-flops, 48 gates, 6 repair
+cells), removed one tie cell, resized and moved none, and rerouted 427 nets (sign-off's count).
+Release 1.2 keeps release 1.1's hold (+2.8 ps at FF on the rebuild) and
+loses 5.5 ps of setup at SS on lane 3's accumulator (+19.8 ps).
+
+Run 20's two databases are those of run 19 (record
+`runs/19_saturation_eco.rst`): their final DEF and SPEF, without the date
+line, are the same, and so is every sign-off figure. Run 19 had made them
+in one build folder with `make signoff` of ee9c2ca, then of 8334ec4 and
+then of c8692fd, after a start at 71725a7 that failed at once.
 
 Release 1.1 is signed off. Run 17, one `make signoff NUM_CORES=8
 ROUTE_CORES=12` from a clean checkout of commit c482da0 (record
@@ -68,8 +69,9 @@ but saved only 60 hold cells and is not released (`runs/18_margin_trial.rst`).
 
 Release 1.0 is run 14, one `make signoff` of b4a087f judged at ca5e04b,
 record `runs/14_closing_signoff.rst`. Figures below name their run; the
-README's figures come from commits ee9c2ca, 8334ec4 and c8692fd (run 19,
-release 1.1 rebuilt and release 1.2), c482da0 (run 17) and b4a087f (run 14),
+README's figures come from commits 366f5ac (run 20, release 1.1 rebuilt
+and release 1.2), ee9c2ca, 8334ec4 and c8692fd (run 19, the same figures),
+c482da0 (run 17) and b4a087f (run 14),
 those of the repair ECO from cfd802e, and those of run 18 from 8508be9
 (cfd802e with the diff given in its record).
 
@@ -77,17 +79,18 @@ those of the repair ECO from cfd802e, and those of run 18 from 8508be9
 
 ## Release 1.2
 
-Release 1.2 (run 19, ECO built by 8334ec4 on its own rebuild of release
-1.1 from ee9c2ca) is set against release 1.1 (run 17, c482da0) below.
+Release 1.2 (run 20, one `make signoff` of 366f5ac that rebuilt release
+1.1 and built the ECO on it; run 19 gave the same figures) is set against
+release 1.1 (run 17, c482da0) below.
 Timing and clock figures are those of the sign-off runs, the others of the
 own checks.
 
-| Figure | Release 1.1, run 17 | Release 1.2, run 19 | Source |
+| Figure | Release 1.1, run 17 | Release 1.2, run 20 | Source |
 |---|---|---|---|
 | Record bit 22, ID | 0, 0x0DDB0004 | saturation flag, 0x0DDB0104 | patched bench, 12 of 12 runs |
 | Setup at SS, TT, FF | +26.6, +137.9, +202.5 ps | +19.8, +140.5, +197.9 ps | signoff slack check |
 | Hold at SS, TT, FF, both modes | +14.4, +7.3, +2.1 ps | +15.3, +8.0, +2.8 ps | signoff slack check |
-| Accumulator loops, worst per lane 0 to 3 | +130.0, +177.5, +199.0, +54.0 ps | +127.9, +177.1, +198.7, +46.5 ps | `make eco-own-checks` (before: run 19's rebuild, +131.1, +176.9, +199.3, +52.1) |
+| Accumulator loops, worst per lane 0 to 3 | +130.0, +177.5, +199.0, +54.0 ps | +127.9, +177.1, +198.7, +46.5 ps | `make eco-own-checks` (before: run 20's rebuild, +131.1, +176.9, +199.3, +52.1) |
 | clk skew and mean insertion at SS | 46.9, 328.4 ps | 46.2, 328.6 ps | signoff clocks check |
 | New registers' clock arrival against their reference registers | n/a | 24 of 24 within 10 ps, worst 0.5 ps | `make eco-arrivals` |
 | Cells added, removed, resized, moved; nets rerouted | n/a | 78, 1, 0, 0; 427 (goals 250, 0, 0; 1,500) | signoff frozen and goals checks |
@@ -98,7 +101,7 @@ own checks.
 | Scan chains 0 to 7 | 1703, 1701, 1699, 1698, 1702, 1699, 1705, 1698 | 1703, 1701, 1700, 1698, 1713, 1706, 1709, 1699 | `make eco-scan-shift`, 8 of 8 shifted |
 | Pins, outline, port budgets | release 1.0 table | release 1.0 table | `make eco-check-pins` |
 
-![Release 1.2 with the ECO's cells marked, run 19](runs/img/19_eco_cells.png)
+![Release 1.2 with the ECO's cells marked, run 20](runs/img/20_eco_cells.png)
 
 ## Targets and results
 
@@ -137,8 +140,10 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
 ## Closed
 
 - Release 1.2, the saturation flag in record bit 22 and the ID revision, as
-  a functional ECO on release 1.1's final database (run 19, record
-  `runs/19_saturation_eco.rst`). The patches in `eco/patches` (RTL, model,
+  a functional ECO on release 1.1's final database, signed off with
+  release 1.1 from one clean `make signoff` (run 20, record
+  `runs/20_closing_signoff.rst`; development and first build run 19,
+  record `runs/19_saturation_eco.rst`). The patches in `eco/patches` (RTL, model,
   case generator, bench) apply to a copy synthesized with the frozen
   settings (`make eco-source`, `make eco-synth`). The ECO's scripts
   (`eco/saturated_*.tcl`) find the clamp selects by their function, the
@@ -207,17 +212,15 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
 
 ## Open
 
-- Release 1.2: run 19's build was made by `make signoff` of ee9c2ca
-  (release 1.1), then of 8334ec4 (release 1.2) and then of c8692fd (release
-  1.2's sign-off again, with renewed record rows) in one build folder,
-  after a start at 71725a7 that failed at once because `eco/eco.mk`
-  replaced two make variables of the repair ECO. No uninterrupted `make
-  signoff` of one commit has built both releases yet. The mutant draws of sign-off did not
-  fall in the new logic; 21 hand-built mutants there were all killed by the
-  patched bench in a scratch build that is not kept. The repair ECO does
-  not yet use the shift-mode repair step on a routed database
-  (`eco/saturated_repair.tcl`, made for that reuse), which the hold-cell
-  aim of release 1.1 needs.
+- Release 1.2: the mutant draws of sign-off did not fall in the new logic
+  (runs 19 and 20 drew the same mutants); 21 hand-built mutants there were
+  all killed by the patched bench in a scratch build that is not kept.
+  The repair ECO does not use the shift-mode repair step on a routed
+  database (`eco/saturated_repair.tcl`, made for that reuse), which the
+  hold-cell aim of release 1.1 needs; release 1.1's flow scripts are
+  frozen, so that reuse waits for a release that may change them. The new
+  ends lost up to 10.5 ps of FF hold from the estimate before routing to
+  the extraction, against repair margins of 8 and 10 ps (met with +5.2 ps).
 - Release 1.1 misses three of its aims after three attempts (runs 15, 16
   and 17), and is released with them listed:
   - Hold delay cells: 3,777 in run 17 (best 3,656, run 16; release 1.0
@@ -298,8 +301,9 @@ ca5e04b, record `runs/14_closing_signoff.rst`).
   threads. With release 1.2's job (the patched copy's lock, design and
   bench on a fourth thread), from a clean clone of d24f5e8 with an empty
   HOME, it passed in 866 s under `nice` beside run 19's detailed route,
-  and from a clean clone of c8692fd in 931 s under `nice` beside a
-  sign-off run. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
+  from a clean clone of c8692fd in 931 s under `nice` beside a
+  sign-off run, and from a clean clone of 366f5ac in 975 s under `nice`
+  beside run 20's release runs. The previous landing's CI, on CI's own machine, took 1,779 s, and `make ci` at 096dca6 took 2,024 s on the
   earlier machine (`runs/10_ci_time.rst`). Global placement of about 80,000
   cells, mostly on one thread, sets the floor on every machine; only a
   shorter placement, one the flow does not build, would bring CI under 20
