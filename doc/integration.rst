@@ -30,7 +30,7 @@ below.
 ===================== =============================== ==========================================
 View                  File                            Content
 ===================== =============================== ==========================================
-GDS                   ``ddb_channel.gds``             full layout, SRAMs merged
+GDS                   ``ddb_channel.gds``             standard cells and wiring, SRAMs empty
 LEF abstract          ``ddb_channel.lef``             outline, pins, obstructions M1 to M9
 Liberty, slow, late   ``ddb_channel_slow.lib``        SS, 0.63 V, 100 C, func mode, latest arcs
 Liberty, slow, early  ``ddb_channel_slow_early.lib``  SS, 0.63 V, 100 C, func mode, earliest arcs
@@ -42,6 +42,11 @@ Parasitics, fast      ``ddb_channel_fast.spef``       extracted for the fast vie
 Constraints, func     ``ddb_channel.func.sdc``        functional mode
 Constraints, shift    ``ddb_channel.shift.sdc``       scan shift mode
 ===================== =============================== ==========================================
+
+The GDS step streams only the standard-cell libraries, and the kit has no
+layout for ``fakeram_256x64``, so the eight SRAM cells of the GDS are empty.
+The chip must merge the SRAM layout before its DRC, LVS and mask
+preparation.
 
 2.1 Reading the Liberty views
 -----------------------------
@@ -174,14 +179,14 @@ column and nearest the centroid of its registers.
 =========================== ============================================= ====== ======
 Interface                   Ports                                         Edge   Layers
 =========================== ============================================= ====== ======
-Camera                      ``img_valid``, ``img_ready``, ``img_data``    west   M4, M6
-Reference                   ``ref_valid``, ``ref_ready``, ``ref_data``    west   M4, M6
+Camera                      ``img_valid``, ``img_ready``, ``img_data``    west   M4
+Reference                   ``ref_valid``, ``ref_ready``, ``ref_data``    west   M4
 Compute clock               ``clk``                                       north  M5, M7
-Compute reset               ``rst_n``                                     west   M4, M6
-Records                     ``rec_valid``, ``rec_ready``, ``rec_data``    east   M4, M6
-AHB-Lite                    ``hsel`` to ``hrdata``                        east   M4, M6
-Fabric clock and reset      ``hclk``, ``hresetn``                         east   M4, M6
-Scan                        ``scan_en``, ``test_mode``, ``scan_in``,      east   M4, M6
+Compute reset               ``rst_n``                                     west   M4
+Records                     ``rec_valid``, ``rec_ready``, ``rec_data``    east   M4
+AHB-Lite                    ``hsel`` to ``hrdata``                        east   M4
+Fabric clock and reset      ``hclk``, ``hresetn``                         east   M4
+Scan                        ``scan_en``, ``test_mode``, ``scan_in``,      east   M4
                             ``scan_out``
 Pass-through in             ``thru_in``                                   south  M5, M7
 Pass-through out            ``thru_out``                                  north  M5, M7
@@ -268,9 +273,12 @@ hresetn    4 ``hclk`` periods                   10.0 ns
 The channel is started as follows:
 
 1. Hold ``rst_n`` and ``hresetn`` low for at least their minimum lengths, then
-   release them.
-2. Read ID until the transfer ends with OKAY. For up to four ``hclk`` cycles
-   after ``rst_n`` rises the bridge still answers with ERROR.
+   release them. ``img_ready``, ``ref_ready`` and ``rec_valid`` are unknown
+   after power-up until two ``clk`` edges have passed with ``rst_n`` low, so
+   the sources and the record sink hold valid and ready low until then.
+2. Read ID until the transfer ends with OKAY. After ``rst_n`` rises, a
+   transfer whose address phase is sampled at one of the first four ``hclk``
+   edges may end with ERROR, and later ones are served.
 3. Write SHIFT0 to SHIFT3, THRESHOLD and FRAME_LENGTH.
 4. Bring the camera source to row 0, beat 0 and the reference source to pixel
    0 of a frame. ``img_ready`` and ``ref_ready`` are low until the first

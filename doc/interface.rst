@@ -85,6 +85,10 @@ clk     0.889 ns     5.0 ns       every function of the channel but the bridge
 hclk    2.5 ns       5.0 ns       AHB-Lite slave side of the bridge
 ======= ============ ============ ===========================================
 
+In the functional mode ``clk`` runs at its func period and ``hclk`` at its
+func period or slower. ``hclk`` may be stopped between transfers, outside a
+compute reset.
+
 3.2 Compute reset
 -----------------
 
@@ -99,7 +103,9 @@ The stream handshakes are gated by both flip-flops. ``img_ready``,
 synchronizer output is low until the edge after the control reset is
 released. Every register that a transfer writes is therefore reset only
 while no transfer can complete, and no handshake output changes except at a
-clock edge.
+clock edge. After power-up, ``img_ready``, ``ref_ready`` and ``rec_valid`` are
+unknown until two ``clk`` edges have passed with ``rst_n`` low, so sources and
+sinks hold valid and ready low until then.
 
 After a compute reset, ``img_ready`` and ``ref_ready`` stay low until the
 first write to COMMIT (section 8). Both sources must restart at the first
@@ -109,9 +115,9 @@ of a frame.
 
 A compute reset alone clears the compute side of the bridge handshake. The
 fabric side sees a synchronized copy of ``rst_n`` (two ``hclk`` stages). While
-that copy is low, every AHB-Lite transfer ends with ERROR, and a transfer
-that is waiting for the compute side when the copy falls drops its request
-and ends with ERROR. A write that ends in this way is lost.
+that copy is low, every transfer other than IDLE and BUSY ends with ERROR,
+and a transfer that is waiting for the compute side when the copy falls
+drops its request and ends with ERROR. A write that ends in this way is lost.
 
 3.3 Fabric reset
 ----------------
@@ -120,7 +126,8 @@ and ends with ERROR. A write that ends in this way is lost.
 resets the fabric side of the bridge. A fabric reset alone abandons any
 handshake in flight. The compute side completes the four-phase handshake on
 its own and keeps every register. A write whose transfer was cut by the
-fabric reset is applied with its own data or not at all; the order is free.
+fabric reset is applied with its own data or not at all. If it is applied, it
+takes effect before the next transfer is served.
 Masters drive IDLE while ``hresetn`` is low, as AHB-Lite requires. A new
 request is raised only while the synchronized acknowledge is low, so a
 transfer in the first cycle after a fabric reset is served normally, with
@@ -146,8 +153,8 @@ rst_n      16 ``clk`` periods and 4 ``hclk`` periods           15.0 ns
 hresetn    4 ``hclk`` periods                                 10.0 ns
 ========== ================================================= =========
 
-After ``rst_n`` rises, AHB-Lite transfers may end with ERROR for up to four
-``hclk`` cycles, until the fabric-side copy is released.
+After ``rst_n`` rises, a transfer whose address phase is sampled at one of
+the first four ``hclk`` edges may end with ERROR, and later ones are served.
 
 3.5 Modes
 ---------
@@ -217,8 +224,10 @@ ties to even. The channel multiplies each field by four exactly (one
 exponent step). It uses the Gram fields as they arrive and never checks
 them against the sensitivities.
 
-``ref_ready`` is high while the channel can store the beat. In the steady
-state it takes one beat in every cycle.
+``ref_ready`` is high while the channel can store the beat. The channel
+stores up to nine beats: the input register and two buffers of four, one of
+which holds the group being computed until its last phase issues. In the
+steady state it takes one beat in every cycle.
 
 6 Number format
 ===============
@@ -473,7 +482,8 @@ Shadow write and frame start          a write in the cycle in which a frame star
                                       the frame copies the value from before it
 Record push and pop, FIFO full        the registered stall keeps a push from meeting
                                       a full FIFO
-Fabric reset during a write           applied or not; the order is free
+Fabric reset during a write           applied or not, and if applied, before
+                                      the next transfer is served
 Compute reset during a transfer       ERROR, write lost
 ===================================== =============================================
 

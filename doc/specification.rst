@@ -512,8 +512,8 @@ The pin edges are fixed by the requirements. The camera and reference pins
 lie on the west edge within the corridor's span (y = 42 to 88 um), so every
 input register sits directly behind its pin, and ``rst_n`` lies in the
 middle of that span. ``clk`` lies on the north edge east of the pass-through
-column (section 6.1). West and east pins use M4 and M6, south and north
-pins M5 and M7. The south and north pins lie within the pass-through column,
+column (section 6.1). West and east pins use M4, south and north pins M5
+and M7. The south and north pins lie within the pass-through column,
 with ``thru_out[i]`` at the same x as ``thru_in[i]``. The supply pins are the
 M9 straps.
 
@@ -523,8 +523,8 @@ every second track of each layer.
 ====== ==================================== ===== ====== ======= ======== =====
 Edge   Ports                                Pins  Span   Layers  Sites    Use
 ====== ==================================== ===== ====== ======= ======== =====
-West   camera, reference, rst_n             357   46 um  M4, M6  838      43%
-East   records, AHB-Lite, hclk, hresetn,    236   130 um M4, M6  2,369    10%
+West   camera, reference, rst_n             357   46 um  M4      479      75%
+East   records, AHB-Lite, hclk, hresetn,    236   130 um M4      1,354    17%
        scan
 South  thru_in                              264   18 um  M5, M7  327      81%
 North  thru_out, clk                        265   18 um  M5, M7  327      81%
@@ -749,7 +749,7 @@ every register. A delay buffer is removed where that brings the latest
 branch below it nearer a common target, and each branch still early is
 padded with BUFx2 buffers at its gate's clock pin or its leaf buffer's
 input. The target is the one that gives the least spread with the mean at
-or below 345 ps at SS, 5 ps inside the limit.
+or below 350 ps at SS, the limit itself.
 
 6.3 Power grid
 --------------
