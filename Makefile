@@ -151,7 +151,7 @@ clean-flow:
 # ============================================================================
 
 .PHONY: cts grt route eco eco-rounds final final-image gds views signoff own-checks accumulator-slack hold-cells \
-  scan-shift reset-xcheck slvt-share check-views check-pins
+  scan-shift reset-xcheck slvt-share check-views check-pins pin-table
 
 cts:   $(BUILD)/6_1_cts.odb
 grt:   $(BUILD)/6_2_grt.odb
@@ -415,14 +415,29 @@ check-views: $(VIEW_FILES)
 	  --sdc-dir $(VIEW_SDC_DIR) --out $(OWN_CHECKS)/check_views --threads $(NUM_CORES) \
 	  | tee $(REPORTS)/check_views.rpt
 
-# Outline, pins and port budgets of the views against release 1.0
-PIN_TABLE := constraints/ddb_channel.pins_1.0.txt
+# Outline, pins and port budgets of the views against the pin table
+PIN_TABLE := constraints/ddb_channel.pins.txt
 
 check-pins: $(VIEWS)/ddb_channel.lef $(VIEWS)/ddb_channel.func.sdc $(VIEWS)/ddb_channel.shift.sdc
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/pin_table.py check --table $(PIN_TABLE) --lef $(VIEWS)/ddb_channel.lef \
 	  --func-sdc $(VIEWS)/ddb_channel.func.sdc --shift-sdc $(VIEWS)/ddb_channel.shift.sdc \
 	  | tee $(REPORTS)/check_pins.rpt
+
+# The pin table, written from the power grid database with the views' SDC
+# copies. PIN_SOURCE names the run and commit for the table's header.
+PIN_DIR := $(BUILD)/pin_table
+
+pin-table: $(BUILD)/3_pdn.odb $(VIEW_SDC_DIR)/stamp
+	@test -n "$(PIN_SOURCE)" || { echo "pin-table needs PIN_SOURCE"; exit 1; }
+	mkdir -p $(PIN_DIR)/sdc_in $(LOGS)
+	cp $(VIEW_SDC_DIR)/*.sdc $(PIN_DIR)/sdc_in/
+	for mode in func shift; do \
+	  PIN_DIR=$(PIN_DIR) PIN_MODE=$$mode $(OPENROAD) -no_init -exit scripts/pin_abstract.tcl \
+	    > $(LOGS)/pin_table_$$mode.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/pin_table.py write --lef $(PIN_DIR)/ddb_channel.lef --func-sdc $(PIN_DIR)/ddb_channel.func.sdc \
+	  --shift-sdc $(PIN_DIR)/ddb_channel.shift.sdc --source "$(PIN_SOURCE)" --out $(PIN_TABLE)
 
 # Every own check runs even when an earlier one fails; the target then fails
 own-checks:

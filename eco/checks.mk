@@ -92,7 +92,7 @@ eco-check-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/sdc_in/ddb_channel.func.sdc $(EC
 	  --sdc-dir $(ECO_VIEWS)/sdc_in --out $(ECO_OWN_CHECKS)/check_views --threads $(NUM_CORES) \
 	  | tee $(ECO_REPORTS)/check_views.rpt
 
-# The pins and budgets of release 1.2 are those of release 1.0
+# The pins and budgets of release 1.2 are those of release 1.1
 eco-check-pins: $(ECO_VIEWS)/ddb_channel.lef $(ECO_VIEWS)/ddb_channel.func.sdc $(ECO_VIEWS)/ddb_channel.shift.sdc
 	mkdir -p $(ECO_REPORTS)
 	$(PYTHON) scripts/pin_table.py check --table $(PIN_TABLE) --lef $(ECO_VIEWS)/ddb_channel.lef \

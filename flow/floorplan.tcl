@@ -16,15 +16,16 @@ set units [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline is frozen (specification, section 5.10), so netlist changes
-# move the utilization and never the die.
-set die_width    215.460
-set die_height   143.640
+# The outline was fixed at RTL freeze (specification, section 5.9), so
+# netlist changes move the utilization and never the die. The core is 3,902
+# sites by 515 rows, which leaves the east margin 0.027 um wider.
+set die_width    215.055
+set die_height   143.370
 set core_margin  2.16
 set core_x0      $core_margin
 set core_y0      $core_margin
-set core_width   211.140
-set core_height  139.320
+set core_width   210.708
+set core_height  139.050
 set core_x1      [expr {$core_x0 + $core_width}]
 set core_y1      [expr {$core_y0 + $core_height}]
 

@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[1]
 DESIGN = "ddb_channel"
 
 # Frozen outline (specification, section 5.10)
-OUTLINE_UM = (215.460, 143.640)
+OUTLINE_UM = (215.055, 143.370)
 OUTLINE_EPSILON_UM = 0.0005
 
 # Pin edges (specification, section 5.6). The clock pin moved from the west

@@ -94,7 +94,7 @@ load_ff = 4.0
 figure = "bench_pixels_per_kcycle"
 min = 1000
 
-# Outline fixed at RTL freeze: 215.460 x 143.640 um
+# Outline fixed at RTL freeze (RTL 3b33bbc): 215.055 x 143.370 um
 [[goal]]
 figure = "die_area_um2"
-max = 30949.0
+max = 30832.5

@@ -5,14 +5,15 @@
 import subprocess
 import sys
 from collections import defaultdict
+from decimal import Decimal
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "pin_table.py"
-TABLE = ROOT / "constraints" / "ddb_channel.pins_1.0.txt"
+TABLE = ROOT / "constraints" / "ddb_channel.pins.txt"
 
 sys.path.insert(0, str(SCRIPT.parent))
-from pin_table import read_table  # noqa: E402
+from pin_table import plain, read_table  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -85,7 +86,8 @@ def test_moved_pin_fails(tmp_path):
     code, output = run_check(tmp_path, abstract(table, moved="img_ready"),
                              constraints(table, "func"), constraints(table, "shift"))
     assert code == 1, output
-    assert "pin img_ready: position 76.092 -> 76.308" in output
+    position = next(Decimal(row[5]) for row in table["pin"] if row[0] == "img_ready")
+    assert f"pin img_ready: position {plain(position)} -> {plain(position + Decimal('0.216'))}" in output
     assert "CHECK_PINS FAIL: 1 difference " in output
 
 

@@ -8,8 +8,8 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parents[1] / "scripts" / "check_views.py"
 
-WIDTH = 215.460
-HEIGHT = 143.640
+WIDTH = 215.055
+HEIGHT = 143.370
 
 PORTS = {
     "west":  [("img_valid", 1), ("img_ready", 1), ("img_data", 64), ("ref_valid", 1), ("ref_ready", 1),
@@ -71,7 +71,7 @@ def test_frozen_outline_passes(tmp_path):
 
 
 def test_wrong_size_fails(tmp_path):
-    code, output = run_check(tmp_path, abstract(width=215.892))
+    code, output = run_check(tmp_path, abstract(width=215.460))
     assert code == 1, output
     assert "is not the frozen outline" in output
 
