@@ -35,17 +35,23 @@ set balance_start [clock seconds]
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# Rising-edge arrival of a clock at a pin by scene, in ps, midway between the
-# early and the late path as the port budgets count it
+# Clock latency at a pin by scene, in ps, midway between the early and the
+# late path as the port budgets count it. A sink is measured at its active
+# edge, which is the falling one for the scan lockup latches.
 proc clock_arrivals {pin clock} {
   set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
   set found {}
   foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name] && $name eq $clock} {
-        dict lappend found $scene [expr {[$path arrival] * 1e12}]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene name mark] && $name eq $clock} {
+        set source [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+        dict lappend found $scene [expr {([$path arrival] - $source) * 1e12}]
       }
     }
     $paths finish
@@ -65,9 +71,9 @@ proc arrival_at {pin clock scene} {
   return [dict get [clock_arrivals $pin $clock] $scene]
 }
 
-# Register clock pins of a clock, without the SRAMs, the clock gates and
-# the scan lockup latches, which are no sinks of the tree. The edits below
-# leave the registers as they are, so the list is found once.
+# Register and latch clock pins of a clock, without the SRAMs and the clock
+# gates. The scan lockup latches count, because the skew limit counts them.
+# The edits below leave the registers as they are, so the list is found once.
 set clock_sink_lists {}
 proc clock_sinks {clock} {
   global clock_sink_lists
@@ -78,7 +84,7 @@ proc clock_sinks {clock} {
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(ICG|DLL)} [$master getName]]} continue
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
     if {[clock_root [$inst findITerm [get_property $pin lib_pin_name]]] ne $clock} continue
     lappend sinks $pin
   }
@@ -139,17 +145,63 @@ proc tree_chain {net clock} {
   error "clock_balance: no root above clock net [$net getName]"
 }
 
-# A branch is a clock gate with every register below it, or a leaf buffer of
-# ungated registers. Delay enters a gated branch at the gate's CLK pin and an
-# ungated one at its leaf buffer's input. Each branch keeps the instances
-# above its entry, root last.
+proc is_clock_pad {cell} {
+  return [string match clock_pad_* [lindex [split [$cell getName] /] end]]
+}
+
+# A buffer that clocks further buffers or gates besides its sinks
+proc drives_tree {cell} {
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The leaf above a sink, below its gate where it has one: the nearest buffer
+# that is no pad, or the sink itself where that buffer also clocks further
+# buffers or gates. CTS hung single registers on upper buffers in run 21,
+# and a pad at such a buffer's input delayed every leaf below it too.
+# Returns the head, its entry pin and the instances above the entry.
+proc sink_leaf {inst pin_name chain stop} {
+  set first 0
+  while {$first < $stop && [is_clock_pad [lindex $chain $first]]} {
+    incr first
+  }
+  set leaf [lindex $chain $first]
+  if {$first < [llength $chain] && ![string match ICG* [[$leaf getMaster] getName]] && ![drives_tree $leaf]} {
+    return [list $leaf A [lrange $chain $first+1 end]]
+  }
+  return [list $inst $pin_name $chain]
+}
+
+# Head, entry pin and the instances above it of the branch of a sink
+proc sink_branch {inst pin_name chain inputs} {
+  set index [lsearch -exact $inputs CLK]
+  if {$index >= 0} {
+    return [list [lindex $chain $index] CLK [lrange $chain $index+1 end]]
+  }
+  return [sink_leaf $inst $pin_name $chain [llength $chain]]
+}
+
+# A branch is a clock gate with every register below it, a leaf buffer of
+# ungated registers, or an ungated register on a buffer that clocks further
+# buffers. Delay enters a gated branch at the gate's CLK pin, a leaf at its
+# buffer's input and a lone register at its own clock pin. Each branch keeps
+# the instances above its entry, root last.
 proc clock_branches {block clock scene} {
   set members {}
   set heads {}
   set chains {}
   foreach pin [clock_sinks $clock] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set pin_name [get_property $pin lib_pin_name]
+    set net [[$inst findITerm $pin_name] getNet]
     if {![dict exists $chains $net]} {
       dict set chains $net [tree_chain $net $clock]
     }
@@ -157,14 +209,10 @@ proc clock_branches {block clock scene} {
     if {![llength $chain]} {
       error "clock_balance: [get_full_name $pin] has no buffer or gate above it"
     }
-    set index [lsearch -exact $inputs CLK]
-    if {$index < 0} {
-      set index 0
-    }
-    set head [lindex $chain $index]
+    lassign [sink_branch $inst $pin_name $chain $inputs] head entry above
     set name [$head getName]
     dict lappend members $name [arrival_at $pin $clock $scene]
-    dict set heads $name [list $head [lindex $inputs $index] [lrange $chain $index+1 end]]
+    dict set heads $name [list $head $entry $above]
   }
 
   set branches {}
@@ -417,14 +465,16 @@ proc gate_leaves {block clock scene} {
   set heads [dict create]
   foreach pin [clock_sinks $clock] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set pin_name [get_property $pin lib_pin_name]
+    set net [[$inst findITerm $pin_name] getNet]
     lassign [tree_chain $net $clock] chain inputs
     set index [lsearch -exact $inputs CLK]
-    if {$index <= 0} continue
-    set gate [[lindex $chain $index] getName]
-    set leaf [lindex $chain 0]
-    dict lappend arrivals $gate [$leaf getName] [arrival_at $pin $clock $scene]
-    dict set heads [$leaf getName] $leaf
+    if {$index < 0} continue
+    set gate [lindex $chain $index]
+    lassign [sink_leaf $inst $pin_name $chain $index] leaf entry
+    if {$leaf eq $inst && ![drives_tree $gate]} continue
+    dict lappend arrivals [$gate getName] [$leaf getName] [arrival_at $pin $clock $scene]
+    dict set heads [$leaf getName] [list $leaf $entry]
   }
   set gates [dict create]
   dict for {gate pairs} $arrivals {
@@ -433,7 +483,8 @@ proc gate_leaves {block clock scene} {
       dict lappend values $leaf $arrival
     }
     dict for {leaf list} $values {
-      dict set gates $gate $leaf [dict create head [dict get $heads $leaf] entry A \
+      lassign [dict get $heads $leaf] head entry
+      dict set gates $gate $leaf [dict create head $head entry $entry \
         mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]]
     }
   }
@@ -546,8 +597,9 @@ foreach pin [get_fanout -from $timed_inputs -flat -endpoints_only -trace_arcs en
 set branch_capture [dict create]
 foreach pin [clock_sinks $balance_clock] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [tree_chain [[$inst findITerm [get_property $pin lib_pin_name]] getNet] $balance_clock] chain inputs
-  set name [[lindex $chain [expr {max(0, [lsearch -exact $inputs CLK])}]] getName]
+  set pin_name [get_property $pin lib_pin_name]
+  lassign [tree_chain [[$inst findITerm $pin_name] getNet] $balance_clock] chain inputs
+  set name [[lindex [sink_branch $inst $pin_name $chain $inputs] 0] getName]
   dict incr branch_capture $name 0
   if {[dict exists $capture [get_full_name [get_cells -of_objects $pin]]]} {
     dict incr branch_capture $name
@@ -628,6 +680,9 @@ edits_end
 # footprint, so nothing moves. A last pass pads what this overshoots.
 set balance_late_ps 6.0
 proc branch_cells {head} {
+  if {![regexp {^(BUF|ICG)} [[$head getMaster] getName]]} {
+    return {}
+  }
   set cells [list $head]
   set nets [list [[$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
   while {[llength $nets]} {
