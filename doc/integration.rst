@@ -11,9 +11,9 @@ GLANDON-DDB Channel Integration Notes
 
 ``ddb_channel`` is a flat hard block on ASAP7, placed eight times on the
 image-processing ASIC, once for each 256-pixel strip of the scan swath. It
-holds eight ``fakeram_256x64`` SRAMs. Its frozen outline is 215.460 x 143.640
-um (specification, section 5.10). Ports, registers and
-behaviour are specified in GLANDON-DDB Channel Interface, and the floorplan,
+holds eight ``fakeram_256x64`` SRAMs. Its outline, frozen with the RTL, is 215.055
+x 143.370 um (specification, section 5.9). Ports, registers and behaviour
+are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification.
 
 The measured figures in sections 4, 7 and 8 come from run 17, release 1.1:

@@ -411,9 +411,9 @@ cell area is about 7,600 um2, and the eight SRAMs take 8 x 16.72 x 42.0 =
 3:2 is 193.4 x 128.9 um. The core is planned at about 195 x 130 um (25,350
 um2, 52%), so that the two SRAM rows and the corridor between them fill the
 height. The exact outline came from the first synthesis and was fixed at
-RTL freeze. The floorplan stage now takes the frozen outline of section 5.10
-as its input, so later netlist changes move the utilization and never the
-die. Coordinates below are from the lower-left corner of the core.
+RTL freeze (section 5.9). The floorplan stage takes that outline as its
+input, so netlist changes move the utilization and never the die.
+Coordinates below are from the lower-left corner of the core.
 
 5.2 SRAM band
 -------------
@@ -563,8 +563,8 @@ figures.
 ----------------------
 
 The first synthesis gave 9,923 um2 of standard cells, 30% over the plan, so
-the flow sizes the core from the synthesized area. The figures of placement
-run 2 (commit cfd5d71) are given below.
+the core was sized from the synthesized area. The figures of placement run 2
+(commit cfd5d71) are given below.
 
 =============================== ==========================================
 Item                            As built
@@ -640,26 +640,13 @@ Each change after the freeze names the report it comes from.
   most of the die.
 
 The first two changes add 52 um2 of standard cells at synthesis (15,456.6
-um2 for 15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5). The
-floorplan sizes the die from the synthesized area, so the outline grew by
-one row. The outline of the changed netlist, from the floorplan stage of
-run 6, is given below. It replaces that of section 5.9. The regional clock
-gates came later and add 203 cells and 10.0 um2 (73,681 cells and 15,466.6
-um2, SRAMs included, with 174 ICGx1 cells for 159, from ``make synth`` of
-commit d8b07a5). Since run 12 the floorplan takes the outline below as a
-fixed input (section 5.1), and the netlist of run 13, with 73,498 cells and
-15,457.3 um2, fills 52.94% of it at the floorplan.
-
-=============================== ==========================================
-Item                            Run 6
-=============================== ==========================================
-Die width                       215.460 um
-Die height                      143.640 um
-Die area                        30,948.7 um2
-Core                            211.140 x 139.320 um (29,416.0 um2)
-Utilization at floorplan        52.93% (9,952.9 um2 of cells after tie and
-                                floorplan insertion, and the SRAMs)
-=============================== ==========================================
+um2 for 15,404.3, SRAMs included, in the synthesis reports of runs 6 and 5),
+and the regional clock gates add 203 cells and 10.0 um2 (73,681 cells and
+15,466.6 um2, SRAMs included, with 174 ICGx1 cells for 159, from ``make
+synth`` of commit d8b07a5). The outline stays that of section 5.9. The
+released netlist, with 73,498 cells and 15,457.3 um2 at synthesis, fills
+53.15% of the core at the floorplan (9,953.6 um2 of cells after tie and
+floorplan insertion, and the SRAMs).
 
 6 Clock and power
 =================
