@@ -41,6 +41,7 @@ extraction after detailed route, hold at FF).
 18 2026-12-26   8508be9 GDS, sign-off   +24.1     0         +0.7   0        0   17,964 (61%)
 19 2026-12-26   ee9c2ca GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 20 2026-12-26   366f5ac GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
+21 2026-12-26   42d15e5 clock tree      0.0       0         n/a    n/a      n/a 17,541 (60%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
@@ -96,3 +97,5 @@ their sign-off runs, and area is the ECO's final ``report_design_area``.
   saturation flag ECO, and run 19's rebuild of release 1.1)
 * Run 20: ``20_closing_signoff.rst`` (one clean ``make signoff`` of
   releases 1.1 and 1.2, the same databases as run 19)
+* Run 21: ``21_outline_tree.rst`` (the frozen outline restored; stopped
+  at global route for the clock skew after the tree, and its fix)
