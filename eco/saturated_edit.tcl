@@ -201,8 +201,16 @@ set bit_8  [$block findNet [eco_db_name "access_read_data\[8\]"]]
 if {$decode eq "NULL" || $bit_8 eq "NULL"} {
   error "ECO: read-data nets of the register file not found"
 }
+
+# The decode reaches the new gate through a buffer beside its driver. The
+# decode net then stays short, and the long branch to bit 8 is a net of its
+# own that repair can buffer. In run 22 the gate stood 97 um from the
+# decode, and repair_design could not buffer the decode net itself because
+# its other loads are held (RSZ-3006).
+set decode_branch [eco_gate BUFx2 u_regs/identifier_decode [list A $decode] \
+  [[eco_net_driver $decode] getInst]]
 set bit_8_loads [eco_split_loads $bit_8 u_regs/identifier_read_data_8]
-eco_gate OR2x2 u_regs/identifier_revision [list A $bit_8 B $decode] \
+eco_gate OR2x2 u_regs/identifier_revision [list A $bit_8 B $decode_branch] \
   [[eco_net_driver $bit_8] getInst] $bit_8_loads
 lappend edits [list id_revision [$bit_8 getName] [$decode getName]]
 
