@@ -16,10 +16,11 @@ x 143.370 um (specification, section 5.9). Ports, registers and behaviour
 are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification.
 
-The measured figures in sections 4, 7 and 8 come from run 17, release 1.1:
-one ``make signoff`` from a clean checkout of commit c482da0, whose sign-off
-run is described in its run record. Release 1.1 has the outline, pins and
-port budgets of release 1.0 (run 14). A figure from another run names that run.
+The measured figures in sections 4, 7 and 8 come from run 22, which built
+release 1.1 at this outline with one ``make signoff`` from a clean checkout of
+commit 891c54b and an empty build folder. Sign-off passed with 29 checks
+passing and none failing, as described in the run record. A figure from
+another run names that run.
 
 2 Views
 =======
@@ -173,15 +174,16 @@ of the corridor between the SRAM rows (y = 42 to 88 um from the lower-left
 corner of the core), and the pass-through pins within the pass-through
 column (about x = 97 to 115 um). ``thru_out[i]`` lies at the same x as
 ``thru_in[i]``, so that copies stacked north to south line up. ``rst_n`` lies
-in the middle of the west span. ``clk`` lies on the north edge at x = 120 um, east of the pass-through
-column and nearest the centroid of its registers.
+in the middle of the west span. ``clk`` lies on the north edge at x = 119.0
+um, east of the pass-through column and nearest the centroid of its
+registers.
 
 =========================== ============================================= ====== ======
 Interface                   Ports                                         Edge   Layers
 =========================== ============================================= ====== ======
 Camera                      ``img_valid``, ``img_ready``, ``img_data``    west   M4
 Reference                   ``ref_valid``, ``ref_ready``, ``ref_data``    west   M4
-Compute clock               ``clk``                                       north  M5, M7
+Compute clock               ``clk``                                       north  M5
 Compute reset               ``rst_n``                                     west   M4
 Records                     ``rec_valid``, ``rec_ready``, ``rec_data``    east   M4
 AHB-Lite                    ``hsel`` to ``hrdata``                        east   M4
@@ -227,32 +229,30 @@ hclk    east   2.5 ns      5.0 ns
 ======= ====== =========== ===========
 
 The chip balances its own tree against the insertion delays of the block,
-which the Liberty views carry. The insertion delays of run 17 are listed
+which the Liberty views carry. The insertion delays of run 22 are listed
 below, from the final stage's report on the extracted layout
 (``build/flow/reports/6_final.arrivals.rpt``). Minimum, mean and maximum are
 taken over every sink of the clock, and the skew is the maximum less the
 minimum. The last column is the largest distance of a port register's
-arrival from the mean, from the sign-off clocks check of run 17, over the
-1,047 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
+arrival from the mean, from the sign-off clocks check of run 22, over the
+1,050 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
 count from that mean.
 
 ======= ====== ====== ======== ======== ======== ======== ==============
 Clock   Corner Sinks  Minimum  Mean     Maximum  Skew     Port registers
 ======= ====== ====== ======== ======== ======== ======== ==============
-clk     SS     13,520 304.3 ps 328.4 ps 351.2 ps 46.9 ps  16.0 ps
-clk     FF     13,520 184.4 ps 200.8 ps 220.7 ps 36.3 ps  12.5 ps
-hclk    SS     87     50.4 ps  80.4 ps  83.3 ps  33.0 ps  2.9 ps
-hclk    FF     87     28.0 ps  46.1 ps  48.3 ps  20.3 ps  2.2 ps
+clk     SS     13,520 309.9 ps 329.5 ps 355.7 ps 45.8 ps  15.5 ps
+clk     FF     13,520 184.8 ps 200.9 ps 219.8 ps 35.1 ps  12.6 ps
+hclk    SS     87     49.4 ps  79.6 ps  83.0 ps  33.6 ps  3.4 ps
+hclk    FF     87     27.1 ps  45.2 ps  48.3 ps  21.2 ps  3.2 ps
 ======= ====== ====== ======== ======== ======== ======== ==============
 
 The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew,
 and at most 350 ps and 50 ps at SS (GLANDON-DDB Channel Specification,
-section 6.1). In run 17 both its mean and its skew at SS are within that
-bound (in release 1.0, run 14, the skew was 55.3 ps). The ``hclk`` skew
-comes from the scan lockup latch at the join of the two clocks' chains,
-which the records of runs 15 and 16 found clocked one buffer above its leaf
-and about 30 ps before the other ``hclk`` sinks at SS; run 17 has the same
-tree. The 78 ``hclk`` port registers lie within 2.9 ps of the mean at SS.
+section 6.1). Its mean and its skew at SS are within that bound. The
+``hclk`` skew comes from the scan lockup latch at the join of the two clocks'
+chains, which is clocked about 30 ps before the other ``hclk`` sinks at SS.
+The latch is not a port register and is left out of the last column.
 
 5 Reset and start-up
 ====================
@@ -320,7 +320,7 @@ and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. Each scan flip-flop
 passes its data on inverted from QN, so a chain of odd length inverts.
 
-The chains of run 17 hold 13,605 flip-flops and two lockup latches. They are
+The chains of run 22 hold 13,605 flip-flops and two lockup latches. They are
 listed below with the length and inversion that ``make scan-shift`` found
 when it shifted each chain end to end on the final netlist. All eight
 passed, and the lengths equal those of the clock-tree stage's scan report
@@ -330,14 +330,14 @@ reordered along the clock tree.
 ====== ========== ========
 Chain  Flip-flops Inverted
 ====== ========== ========
-0      1,703      yes
-1      1,701      yes
-2      1,699      yes
-3      1,698      no
-4      1,702      no
-5      1,699      yes
-6      1,705      yes
-7      1,698      no
+0      1,700      no
+1      1,703      yes
+2      1,695      yes
+3      1,705      yes
+4      1,703      yes
+5      1,697      yes
+6      1,703      yes
+7      1,699      yes
 ====== ========== ========
 
 The longest chain sets a full load at 1,705 shift cycles.
@@ -346,7 +346,7 @@ The longest chain sets a full load at 1,705 shift cycles.
 ===================
 
 The power figure is that of the sign-off power check on the final netlist of
-run 17, at the typical corner (0.7 V) with extracted parasitics. Its
+run 22, at the typical corner (0.7 V) with extracted parasitics. Its
 activity comes from the testbench run ``test=workload`` (GLANDON-DDB Channel
 Specification, section 8), simulated on that netlist in the func mode with
 ``clk`` at 0.89 ns and ``hclk`` at 2.5 ns. The run lasts 8,216 ns (9,231
@@ -359,42 +359,43 @@ out.
 The SRAMs account for 45.5 mW. Of this, 25.5 mW is the power of their
 typical Liberty view at the workload's activity, and 20 mW is the 2.5 mW for
 each SRAM that the specification assumes, which the sign-off adds to each
-instance. The figures of run 17 are listed below, with each group as the
+instance. The figures of run 22 are listed below, with each group as the
 power check reports it.
 
 ========================== ==================== ==============================
 Figure                     Value                Source
 ========================== ==================== ==============================
-Power, workload            105.0 mW             signoff power check, run 17
-Clock network              14.4 mW              signoff power check, run 17
-Sequential cells           19.0 mW              signoff power check, run 17
-Combinational cells        26.2 mW              signoff power check, run 17
-SRAMs, Liberty view        25.5 mW              signoff power check, run 17
+Power, workload            105.0 mW             signoff power check, run 22
+Clock network              14.3 mW              signoff power check, run 22
+Sequential cells           19.0 mW              signoff power check, run 22
+Combinational cells        26.2 mW              signoff power check, run 22
+SRAMs, Liberty view        25.5 mW              signoff power check, run 22
 SRAMs, assumed             2.5 mW each, 20 mW   specification
-Leakage, included above    1.3 mW               signoff power check, run 17
-Energy of the workload     862.5 nJ             signoff power check, run 17
-Static drop, VDD           1.72% (12.0 mV)      signoff ir check, run 17
-Static drop, VSS           2.49% (17.5 mV)      signoff ir check, run 17
+Leakage, included above    1.2 mW               signoff power check, run 22
+Energy of the workload     862.8 nJ             signoff power check, run 22
+Static drop, VDD           1.79% (12.5 mV)      signoff ir check, run 22
+Static drop, VSS           2.49% (17.4 mV)      signoff ir check, run 22
 ========================== ==================== ==============================
 
 The block's static drop is held to the specification's 3% per rail at that
 power, with ideal supplies at the feed points. Each rail is fed at bump sites
-on its M9 straps on a 50 um pitch, 12 sites for VDD and 13 for VSS. Each site
+on its M9 straps on a 50 um pitch, 12 sites for VDD and 15 for VSS. Each site
 is taken as a 16 um pad on the one M9 strap of its rail beneath it, fed at
-five points 4 um apart along the pad. In run 17 the worst drop lies at (68.1,
-141.2) um on VDD, north of the last row of VDD sites, and at (107.6, 5.4) um
-on VSS, at the south edge below the first row of VSS sites. A chip that feeds
-the block more sparsely sees a larger drop. The chip's own drop up to the
-bumps adds to the block's, so the chip must budget the block's figure within
-its own limit.
+five points 4 um apart along the pad. The pads of the five north VSS sites
+reach past the end of their straps and are fed at three points. In run 22
+the worst drop lies at (88.6, 98.0) um on VDD, between the rows of VDD sites
+at y = 65 and 115 um, and at (108.1, 5.9) um on VSS, at the south edge below
+the first row of VSS sites. A chip that feeds the block more sparsely sees a
+larger drop. The chip's own drop up to the bumps adds to the block's, so the
+chip must budget the block's figure within its own limit.
 
-Runs 13 to 17 were not analysed with a single feed point a site. With one feed point a
-site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD, at the east edge 42
-um beyond the last VDD column, and 5.81% (40.7 mV) on VSS, at the south edge
-34 um below the first VSS row (signoff ir check, run 4, at 104.11 mW). A chip
-whose bumps touch the straps over less than 16 um, or whose bump array leaves
-the block's east and south edges further from a bump, must budget figures of
-that size.
+The layout of run 22 was not analysed with a single feed point a site. With
+one feed point a site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD,
+at the east edge 42 um beyond the last VDD column, and 5.81% (40.7 mV) on
+VSS, at the south edge 34 um below the first VSS row (signoff ir check, run
+4, at 104.11 mW). A chip whose bumps touch the straps over less than 16 um,
+or whose bump array leaves the block's east and south edges further from a
+bump, must budget figures of that size.
 
 9 Estimates
 ===========
@@ -424,7 +425,7 @@ way, and the single-point drops of run 4 on the SRAM power of that run.
 10 Release 1.2
 ==============
 
-Release 1.2 has the pins, outline and port budgets of release 1.0, so the
+Release 1.2 keeps the pins, outline and port budgets of release 1.1, so the
 chip's floorplan and its wiring to the block do not change. Record bit 22
 becomes the saturation flag, and ID reads revision 1 in its bits 15 to 8
 (GLANDON-DDB Channel Interface, sections 8 and 9.1). Software that reads
@@ -434,30 +435,7 @@ Release 1.2 is made by a functional ECO on the routed database of release
 1.1. Its views have the file names of section 2 and are written to
 ``build/eco/views/`` from the ECO's final database, while ``build/views/``
 keeps those of release 1.1. The 24 new scan flip-flops lengthen the chains,
-so their lengths differ from the table of section 7, as listed below (runs
-19 and 20). The other measured figures of sections 4, 7 and 8 are those of
-release 1.1.
-
-===== ============ ============ ========
-Chain Release 1.1  Release 1.2  Inverted
-===== ============ ============ ========
-0     1,703        1,703        yes
-1     1,701        1,701        yes
-2     1,699        1,700        no
-3     1,698        1,698        no
-4     1,702        1,713        yes
-5     1,699        1,706        no
-6     1,705        1,709        yes
-7     1,698        1,699        yes
-===== ============ ============ ========
-
-The inversion is that of release 1.2, which ``make eco-scan-shift`` found
-when it shifted each chain end to end on release 1.2's final netlist. The
-longest chain sets a full load at 1,713 shift cycles.
-
-At the block's pins release 1.2 times as release 1.1 does: its clk
-insertion is 328.6 ps at SS with 46.2 ps of skew, port registers lie within
-16.1 ps of the mean arrival, hold is +2.8 ps at FF in both modes, and the
-static IR drop is 2.49% (17.5 mV) on the worst rail. The views of release
-1.2 were checked against its flat block and the release 1.0 pin table like
-those of release 1.1.
+so a full load takes more shift cycles than section 7 gives. On the release
+1.1 database of run 22 the ECO does not complete yet, so no views of
+release 1.2 are delivered at this outline, and its timing, chain lengths
+and IR drop at the pins are not given here.

@@ -856,29 +856,18 @@ by the sign-off command with ``signoff/ddb_channel.toml``.
 9 Release
 =========
 
-Release 1.0 of the channel is the build of run 14: one ``make signoff`` from
-a clean checkout of commit b4a087f, judged with the pending list of commit
-ca5e04b, which differs from it only in that list. Its sign-off run gave
-SIGNOFF PASS at ``ddb_channel`` in both modes at every corner, and every
-own check passed, and ``signoff run --release`` on the same build also
-gave SIGNOFF PASS. The figures of the release and the aims that it still
-misses (clk skew 55.3 ps at SS against 50 ps, 4,228 hold delay cells against
-3,000, 61.2% utilization against 60%) are given in the README and the run
-record.
-
-Release 1.1 of the channel is the build of run 17: one ``make signoff
-NUM_CORES=8 ROUTE_CORES=12`` from a clean checkout of commit c482da0. Its
-sign-off run gave SIGNOFF PASS at ``ddb_channel`` in both modes at every
-corner and every own check passed; ``signoff run --record`` alone on the
-same build gave SIGNOFF PASS and wrote the figures committed as ec48b87,
-and ``signoff run --release`` on the same build, from ec48b87, gave SIGNOFF
-PASS. Release 1.1 keeps the outline, every pin's layer, edge and position,
-the port names and budgets, the function and the bench of release 1.0. It
-meets the clk skew ceiling of section 6.1 (46.9 ps at SS, 328.4 ps mean) and
-is released with three aims missed after three attempts: 3,777 hold delay
-cells against fewer than 3,000, 61.1% routed utilization against 60%, and
-+2.1 ps of hold at FF against release 1.0's +3.6 ps. Their best figures and
-what limits each are given in the README and the run record.
+Release 1.1 of the channel is the build of run 22: one ``make signoff``
+from a clean checkout of commit 891c54b. Its sign-off run gave SIGNOFF PASS
+at ``ddb_channel`` in both modes at every corner, and every own check
+passed. The block is laid out inside the outline of section 5.9, and its
+pins, placed by the rules of section 5.6, are those of the pin table
+``constraints/ddb_channel.pins.txt``, to which the pin check holds the
+views. The function, the ports and their budgets and the bench are those of
+release 1.0, which was laid out at 215.460 x 143.640 um with other pin
+positions. Release 1.1 meets the clk skew ceiling of section 6.1 (45.8 ps at
+SS, 329.5 ps mean) and is released with two aims missed: 3,561 hold delay
+cells against fewer than 3,000 and 61.2% routed utilization against 60%.
+Their causes are given in the README and the run records.
 
 Release 1.2 adds the saturation flag of section 3.8 to record bit 22 and
 sets the revision field of ID to 1, so ID reads 0x0DDB0104. In releases 1.0
@@ -887,7 +876,7 @@ the record order, the latency, the throughput, the ports, the pins, the port
 budgets and the outline are those of release 1.1.
 
 Release 1.2 is made as a functional ECO on the routed database of release
-1.1 (run 17). The RTL, testbench, cases, constraints and flow scripts of the
+1.1 (run 22). The RTL, testbench, cases, constraints and flow scripts of the
 frozen design stay as they are, so ``make`` still rebuilds release 1.1. The
 change to the RTL, the model, the case generator and the testbench is a
 patch in ``eco/`` that ``make`` applies to a copy of the checkout, and the
@@ -911,7 +900,7 @@ outline and the placement of every start cell, the removed tie cell
 excepted. Sign-off must pass in both modes at every corner, with equivalence
 and the rtl check proving the ECO's netlist against the patched RTL, and
 every own check must pass on the ECO's database, the pin check against the
-release 1.0 table included. The goals of that configuration are the targets
+pin table included. The goals of that configuration are the targets
 below.
 
 ============================== =============
@@ -923,17 +912,15 @@ Nets rerouted                  at most 1,500
 Cells moved                    0
 ============================== =============
 
-The bounds count the timing repair as well as the change. On the database
-of release 1.1 the repair ECO added 106 cells and rerouted 712 nets for six
-hold misses, and the flag adds about 20 functional path ends between clock
+The bounds count the timing repair as well as the change. On a fixture made
+from run 17's routed database the repair ECO added 106 cells and rerouted
+712 nets for six hold misses, and the flag adds about 20 functional path ends between clock
 gates. The 24 scan flip-flops and about 20 gates of the change take about
-10.5 um2, or 0.04 points of the 29,416 um2 core, before repair cells.
+10.5 um2, or 0.04 points of the 29,299 um2 core, before repair cells.
 The ECO resizes no cell of release 1.1, because its repair holds every one
 of them and mends only the ECO's own paths, so the bound on resized cells is
-0 and the bound on added cells carries the whole estimate. Release 1.2 is the ECO of run 19 on that run's rebuild of release 1.1,
-made again with the same result by run 20, one ``make signoff`` from a
-clean checkout that rebuilt release 1.1 and built the ECO on it.
-It added 78 cells (24 scan flip-flops, 48 gates and 6 repair cells),
-removed one tie cell, resized and moved none, and rerouted 427 nets. Its
-figures against release 1.1, and what its sign-off runs gave, are in the
-README and the run record.
+0 and the bound on added cells carries the whole estimate. On the release
+1.1 database of run 22 the ECO does not complete yet: its functional repair
+stops in the resizer on a net that drives both held cells and a new
+register, as the README lists. The ECO was signed off on run 20's release
+1.1 database at 215.460 x 143.640 um, which is not delivered.

@@ -42,6 +42,7 @@ extraction after detailed route, hold at FF).
 19 2026-12-26   ee9c2ca GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 20 2026-12-26   366f5ac GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 21 2026-12-26   42d15e5 clock tree      0.0       0         n/a    n/a      n/a 17,541 (60%)
+22 2026-12-26   891c54b GDS, sign-off   +18.3     0         +1.1   0        0   17,937 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
@@ -49,6 +50,8 @@ Run 19a is the development of the ECO on run 17's build, and run 19 the ECO
 on run 19's own rebuild of release 1.1 above. Run 20 is one ``make signoff`` that
 rebuilt release 1.1 (above) and built the ECO on it. The figures are those of
 their sign-off runs, and area is the ECO's final ``report_design_area``.
+Run 22's ECO stopped in its functional repair, so its hold figure is the
+ECO's estimate before repair at FF.
 
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 #   Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
@@ -56,6 +59,7 @@ their sign-off runs, and area is the ECO's final ``report_design_area``.
 19a 2026-12-26   d24f5e8 ECO, sign-off   +24.9     0         +2.1   n/a      0   17,983 (61%)
 19  2026-12-26   8334ec4 ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
 20  2026-12-26   366f5ac ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
+22  2026-12-27   23ec3fb ECO repair      n/a       n/a       -13.9  n/a      n/a not kept
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -99,3 +103,6 @@ their sign-off runs, and area is the ECO's final ``report_design_area``.
   releases 1.1 and 1.2, the same databases as run 19)
 * Run 21: ``21_outline_tree.rst`` (the frozen outline restored; stopped
   at global route for the clock skew after the tree, and its fix)
+* Run 22: ``22_closing_signoff.rst``, with ``22_accumulator_loops.rst``
+  (release 1.1 inside the frozen outline, and the release 1.2 ECO stopped
+  in its repair)
