@@ -166,10 +166,20 @@ It wrote release 1.1's rows of ``runs/signoff.csv`` (setup 0.0183 ns, hold
 wire 553,616 um, power 105.018 mW). The rows of ``ddb_channel_saturated``
 are those of run 20 and stay until release 1.2 is signed off again.
 
+``signoff run signoff/ddb_channel.toml --release`` then ran on the same
+build from a clean clone of 91c04f5, which holds the new rows, from 01:09
+to 01:31:18 UTC:
+
+::
+
+    SIGNOFF PASS ddb_channel: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+``bash .ci/run`` with an empty HOME passed from a clean clone of 91c04f5
+in 1,237 s under ``nice`` beside it.
+
 5 Not checked
 =============
 
 Release 1.2 was not built on this database, so its own checks, views and
-sign-off were not run. CI was run on 42d15e5 and 891c54b, not on the later
-commits, which change the ECO script, documents, records and
-``signoff/pending``.
+sign-off were not run. CI was run on 42d15e5, 891c54b and 91c04f5.

@@ -21,7 +21,8 @@ empty build folder. It built release 1.1 to GDS and its views in 3 h 17
 min and gave SIGNOFF PASS at `ddb_channel` (29 passed, both modes, every
 corner) with every own check passing. `signoff run --record` then ran alone
 on that build (SIGNOFF PASS, 28 passed) and wrote release 1.1's rows of
-`runs/signoff.csv`.
+`runs/signoff.csv`, and `signoff run --release` on the same build, from a
+clean clone of 91c04f5, gave SIGNOFF PASS (29 passed).
 
 Release 1.2 is not signed off on this database. The same `make signoff`
 went on to the ECO of release 1.2 (the saturation flag in record bit 22 and
@@ -186,8 +187,8 @@ and the results are release 1.1's in run 22.
   (`runs/14_shift_hold.rst`, `tests/icg_shift`).
 - CI time depends on the machine. `bash .ci/run` with an empty HOME passed
   from a clean clone of 42d15e5 in 1,138 s and of 891c54b in 1,080 s, each
-  under `nice` beside a `make signoff` of eight threads, against the aim of
-  20 minutes. Global placement of about 80,000 cells, mostly on one thread,
+  under `nice` beside a `make signoff` of eight threads, and of 91c04f5 in
+  1,237 s beside a sign-off run, against the aim of 20 minutes. Global placement of about 80,000 cells, mostly on one thread,
   sets the floor on every machine.
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 4:
