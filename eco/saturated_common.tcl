@@ -209,13 +209,17 @@ proc eco_nearest_stitchable {candidates anchor} {
   return $best
 }
 
-# New register between the reference register and its chain source
+# New register between the reference register and its chain source. The
+# source net also feeds release 1.1's logic, so it is held in the repair
+# stages, and the new scan input takes it through a buffer beside the new
+# register: hold repair of the new shift path then has a net of its own.
 proc eco_stitch_before {new reference} {
   set scan_in [$reference findITerm SI]
   set source_net [$scan_in getNet]
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$new getName]] {} name
   $scan_in disconnect
-  [$new findITerm SI] connect $source_net
-  $scan_in connect [eco_output_net $new QN [string map {\\ {}} [$new getName]]_n]
+  eco_gate BUFx2 ${name}_scan_in [list A $source_net] $new [eco_output_net $new SI ${name}_scan_in]
+  $scan_in connect [eco_output_net $new QN ${name}_n]
 }
 
 # ----------------------------------------------------------------------------

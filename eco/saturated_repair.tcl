@@ -90,6 +90,28 @@ if {$mode eq "func"} {
   repair_design -max_wire_length 80 -verbose
   repair_timing -setup -setup_margin 0 -verbose
 }
+
+# Hold repair walks release 1.1's paths too, whose estimated slack differs
+# from the extracted one. A net of release 1.1 that kept its driver but got
+# new loads carries such paths through held cells, and a hold buffer there
+# would go ahead of held loads only, which the repair can't place
+# (RSZ-3009 in run 22). Those nets are held too: every new load on one
+# starts a new net of its own within one cell, so the ECO's paths keep
+# places to repair.
+set kept_drivers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set name [$net getName]
+  set driver [eco_net_driver $net]
+  if {![dict exists $base_pins $name] || $driver eq ""} continue
+  set driver_name [[$driver getInst] getName]
+  if {[dict exists $base_cells $driver_name]
+      && "$driver_name/[[$driver getMTerm] getName]" in [dict get $base_pins $name]} {
+    $net setDoNotTouch 1
+    incr kept_drivers
+  }
+}
+puts "ECO $mode: $kept_drivers nets of the starting state with new loads held for hold repair"
 repair_hold_with_delay_cells $hold_margin
 
 # ----------------------------------------------------------------------------
