@@ -77,14 +77,14 @@ $(ECO_STAMPS)/edit.hash: $(ECO_BASE)/6_final.odb FORCE
 	$(call content_stamp,$< eco/saturated_edit.tcl $(SATURATED_TCL),)
 
 $(ECO_STAMPS)/func.hash: $(ECO_LAYOUT)/7_1_edit.odb FORCE
-	$(call content_stamp,$< eco/saturated_repair.tcl $(SATURATED_TCL),$(ECO_FUNC_MARGIN))
+	$(call content_stamp,$< $(ECO_BASE)/6_final.spef eco/saturated_repair.tcl eco/held_spef.py $(SATURATED_TCL),$(ECO_FUNC_MARGIN))
 
 $(ECO_STAMPS)/shift.hash: $(ECO_LAYOUT)/7_2_func.odb FORCE
-	$(call content_stamp,$< eco/saturated_repair.tcl $(SATURATED_TCL),$(ECO_SHIFT_MARGIN))
+	$(call content_stamp,$< $(ECO_BASE)/6_final.spef eco/saturated_repair.tcl eco/held_spef.py $(SATURATED_TCL),$(ECO_SHIFT_MARGIN))
 
 $(ECO_STAMPS)/route.hash: $(ECO_LAYOUT)/7_3_shift.odb FORCE
 	$(call content_stamp,$< eco/saturated_route.tcl eco/saturated_check.tcl flow/eco_check.tcl \
-	  flow/eco_round.tcl $(SATURATED_TCL),$(ECO_ROUNDS))
+	  flow/eco_round.tcl flow/eco.tcl $(ECO_TCL) $(SATURATED_TCL),$(ECO_ROUNDS))
 
 $(ECO_STAMPS)/finish.hash: $(ECO_LAYOUT)/6_4_eco.odb FORCE
 	$(call content_stamp,$< flow/finish.tcl flow/shift_hold.tcl scripts/port_arrivals.tcl $(SATURATED_TCL),)
@@ -106,35 +106,53 @@ $(ECO_LAYOUT)/7_3_shift.odb: $(ECO_STAMPS)/shift.hash
 	$(call SATURATED_SESSION,eco/saturated_repair.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_REPAIR_MODE=shift \
 	  ECO_HOLD_MARGIN=$(ECO_SHIFT_MARGIN) ECO_INPUT=7_2_func ECO_OUTPUT=7_3_shift,7_3_shift)
 
-# Route of the changed nets with every other wire held, the spacing rounds
-# of the repair ECO against held wiring, and timing in both modes. The
-# rounds write 6_4_eco_1.odb, 6_4_eco_2.odb and so on, and the last is
-# renamed once both modes meet timing.
+# Route of the changed nets with every other wire held, then the spacing
+# rounds against held wiring. The rounds of the route named (1) write
+# (1)_1.odb, (1)_2.odb and so on, and leave the last name in $$round.
+define SATURATED_SPACING_ROUNDS
+round=1; \
+while true; do \
+  $(call SATURATED_SESSION,flow/eco_check.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK=$(1)_$$round,6_4_eco); \
+  if [ ! -s $(ECO_REPORTS)/$(1)_$$round.marked.rpt ]; then break; fi; \
+  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(ECO_LOGS)/6_4_eco.log; \
+    exit 1; \
+  fi; \
+  next=$$((round + 1)); \
+  $(call SATURATED_SESSION,flow/eco_round.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
+    ECO_INPUT=$(1)_$$round ECO_OUTPUT=$(1)_$$next,6_4_eco); \
+  $(call SATURATED_SESSION,flow/eco_extract.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair \
+    ECO_OUTPUT=$(1)_$$next,6_4_eco); \
+  round=$$next; \
+done
+endef
+
+# The reroute can slow a leaf clock net that gained a new register, and in
+# run 23's trial three held ends on the pixel_control leaf lost 14 ps of
+# hold. So the routed and extracted database then goes through the flow's
+# repair ECO, which passes it through unchanged when no corner misses, and
+# otherwise adds delay cells and reroutes the nets they change with every
+# other wire held. Both modes are timed on the result, and the last
+# database is renamed once they meet timing.
 $(ECO_LAYOUT)/6_4_eco.odb: $(ECO_STAMPS)/route.hash
-	rm -f $(ECO_LOGS)/6_4_eco.log $(ECO_LAYOUT)/6_4_eco_[0-9]* $(ECO_REPORTS)/6_4_eco_[0-9]*
+	rm -f $(ECO_LOGS)/6_4_eco.log $(ECO_LAYOUT)/6_4_eco_[0-9a-z]* $(ECO_REPORTS)/6_4_eco_[0-9a-z]*
 	$(call SATURATED_SESSION,eco/saturated_route.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
 	  ECO_INPUT=7_3_shift ECO_OUTPUT=6_4_eco_1,6_4_eco)
-	round=1; \
-	while true; do \
-	  $(call SATURATED_SESSION,flow/eco_check.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK=6_4_eco_$$round,6_4_eco); \
-	  if [ ! -s $(ECO_REPORTS)/6_4_eco_$$round.marked.rpt ]; then break; fi; \
-	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
-	    echo "ECO failed: spacing markers against held wiring remain after $$round routes" | tee -a $(ECO_LOGS)/6_4_eco.log; \
-	    exit 1; \
-	  fi; \
-	  next=$$((round + 1)); \
-	  $(call SATURATED_SESSION,flow/eco_round.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) \
-	    ECO_INPUT=6_4_eco_$$round ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
-	  $(call SATURATED_SESSION,flow/eco_extract.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair \
-	    ECO_OUTPUT=6_4_eco_$$next,6_4_eco); \
-	  round=$$next; \
-	done; \
+	$(call SATURATED_SPACING_ROUNDS,6_4_eco); \
+	$(call SATURATED_SESSION,flow/eco.tcl,$(ROUTE_CORES),SDC_FILES=$(SDC_FUNC) ECO_MODE=repair ECO_STEP=repair \
+	  ECO_INPUT=6_4_eco_$$round ECO_OUTPUT=6_4_eco_hold_1,6_4_eco); \
+	if [ -f $(ECO_REPORTS)/6_4_eco_hold_1.rerouted.rpt ]; then \
+	  $(call SATURATED_SPACING_ROUNDS,6_4_eco_hold); \
+	else \
+	  round=1; \
+	fi; \
+	final=6_4_eco_hold_$$round; \
 	$(call SATURATED_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_FUNC) ECO_CHECK_MODE=func \
-	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
+	  ECO_INPUT=$$final,6_4_eco); \
 	$(call SATURATED_SESSION,eco/saturated_check.tcl,$(NUM_CORES),SDC_FILES=$(SDC_SHIFT) ECO_CHECK_MODE=shift \
-	  ECO_INPUT=6_4_eco_$$round,6_4_eco); \
-	cp $(ECO_LAYOUT)/6_4_eco_$$round.spef $(ECO_LAYOUT)/6_4_eco.spef; \
-	cp $(ECO_LAYOUT)/6_4_eco_$$round.odb $(ECO_LAYOUT)/6_4_eco.odb
+	  ECO_INPUT=$$final,6_4_eco); \
+	cp $(ECO_LAYOUT)/$$final.spef $(ECO_LAYOUT)/6_4_eco.spef; \
+	cp $(ECO_LAYOUT)/$$final.odb $(ECO_LAYOUT)/6_4_eco.odb
 
 # Fill, final database, netlist and the shift report, by the flow's own
 # finish stage on the ECO's folder

@@ -274,6 +274,43 @@ proc eco_net_value {net} {
   return $value
 }
 
+# Timing ends reached from the cells given through combinational cells,
+# as a dict of full pin and port names
+proc eco_fanout_ends {cells} {
+  set ends [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[$net isSpecial] || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      dict set ends [$bterm getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[eco_sequential $inst]} {
+        dict set ends [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $ends
+}
+
 proc eco_fanin {net depth name} {
   upvar 1 $name found
   if {$depth == 0} {
