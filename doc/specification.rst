@@ -856,16 +856,16 @@ by the sign-off command with ``signoff/ddb_channel.toml``.
 9 Release
 =========
 
-Release 1.1 of the channel is the build of run 22: one ``make signoff``
-from a clean checkout of commit 891c54b. Its sign-off run gave SIGNOFF PASS
-at ``ddb_channel`` in both modes at every corner, and every own check
-passed. The block is laid out inside the outline of section 5.9, and its
+Release 1.1 of the channel is the build of run 23: ``make signoff`` from a
+clean checkout of commit 643396f with an empty build folder. Its sign-off
+run gave SIGNOFF PASS at ``ddb_channel`` in both modes at every corner, and
+every own check passed. The block is laid out inside the outline of section 5.9, and its
 pins, placed by the rules of section 5.6, are those of the pin table
 ``constraints/ddb_channel.pins.txt``, to which the pin check holds the
 views. The function, the ports and their budgets and the bench are those of
 release 1.0, which was laid out at 215.460 x 143.640 um with other pin
-positions. Release 1.1 meets the clk skew ceiling of section 6.1 (45.8 ps at
-SS, 329.5 ps mean) and is released with two aims missed: 3,561 hold delay
+positions. Release 1.1 meets the clk skew ceiling of section 6.1 (45.4 ps at
+SS, 329.7 ps mean) and is released with two aims missed: 3,561 hold delay
 cells against fewer than 3,000 and 61.2% routed utilization against 60%.
 Their causes are given in the README and the run records.
 
@@ -876,7 +876,7 @@ the record order, the latency, the throughput, the ports, the pins, the port
 budgets and the outline are those of release 1.1.
 
 Release 1.2 is made as a functional ECO on the routed database of release
-1.1 (run 22). The RTL, testbench, cases, constraints and flow scripts of the
+1.1 (run 23). The RTL, testbench, cases, constraints and flow scripts of the
 frozen design stay as they are, so ``make`` still rebuilds release 1.1. The
 change to the RTL, the model, the case generator and the testbench is a
 patch in ``eco/`` that ``make`` applies to a copy of the checkout, and the
@@ -884,14 +884,19 @@ patched generator extends the saturation cases of ``test=formats`` to
 bit 22. The ECO script adds each new register as a scan flip-flop on the
 leaf clock net of a reference register behind the same clock gate, places
 it beside that register and stitches it into the scan chain between two
-flip-flops of that leaf. Bit 8 of the ID read path gets a gate from the ID
+flip-flops of that leaf, its scan input taking the chain through a buffer
+of its own. Bit 8 of the ID read path gets a gate from the ID
 decode, because the decode reaches only the read-data bits that are 1 and
 there is no constant to change. The tie cell that drove record bit 22 into
 the record FIFO is removed, and its net is driven from the new record
-register. Only the changed nets are rerouted, with every other wire held,
-together with the nets whose wiring would block a new cell's pins.
-Hold and setup are then repaired in both modes, and the shift-mode hold
-step holds the test enable of every clock gate at 0.
+register. The new paths are repaired in both modes before routing, timed on
+release 1.1's extraction for every net that kept its pins, and the
+shift-mode step holds the test enable of every clock gate at 0. Only the
+changed nets are then rerouted, with every other wire held, together with
+the nets whose wiring would block a new cell's pins. A hold miss that the
+reroute leaves, for example on a leaf clock net that gained a new register,
+is mended after extraction by the flow's repair ECO, which adds delay cells
+and reroutes only the nets that they change.
 
 Release 1.2 is judged with ``signoff/ddb_channel_saturated.toml``, which
 includes the same locked limits. Its [frozen] table is taken from the final
@@ -917,10 +922,10 @@ from run 17's routed database the repair ECO added 106 cells and rerouted
 712 nets for six hold misses, and the flag adds about 20 functional path ends between clock
 gates. The 24 scan flip-flops and about 20 gates of the change take about
 10.5 um2, or 0.04 points of the 29,299 um2 core, before repair cells.
-The ECO resizes no cell of release 1.1, because its repair holds every one
-of them and mends only the ECO's own paths, so the bound on resized cells is
-0 and the bound on added cells carries the whole estimate. On the release
-1.1 database of run 22 the ECO does not complete yet: its functional repair
-stops in the resizer on a net that drives both held cells and a new
-register, as the README lists. The ECO was signed off on run 20's release
-1.1 database at 215.460 x 143.640 um, which is not delivered.
+The ECO is to resize no cell of release 1.1, so the bound on resized cells
+is 0 and the bound on added cells carries the whole estimate. The repair
+before routing holds every cell of release 1.1. The repair after routing
+could resize one for a setup, slew or load miss, and the goals check then
+fails. In run 23 the ECO added
+154 cells, removed the tie cell, resized and moved none and rerouted
+742 nets.

@@ -43,6 +43,7 @@ extraction after detailed route, hold at FF).
 20 2026-12-26   366f5ac GDS, sign-off   +25.3     0         +2.8   0        0   17,970 (61%)
 21 2026-12-26   42d15e5 clock tree      0.0       0         n/a    n/a      n/a 17,541 (60%)
 22 2026-12-26   891c54b GDS, sign-off   +18.3     0         +1.1   0        0   17,937 (61%)
+23 2026-12-27   643396f GDS, sign-off   +21.0     0         +0.4   0        0   17,937 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
@@ -51,7 +52,9 @@ on run 19's own rebuild of release 1.1 above. Run 20 is one ``make signoff`` tha
 rebuilt release 1.1 (above) and built the ECO on it. The figures are those of
 their sign-off runs, and area is the ECO's final ``report_design_area``.
 Run 22's ECO stopped in its functional repair, so its hold figure is the
-ECO's estimate before repair at FF.
+ECO's estimate before repair at FF. Run 23 built release 1.1 from 643396f
+and, in a second ``make signoff`` in the same build folder, the ECO with
+the scripts of 86bf3d0.
 
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 #   Date         Commit  Stage reached   WNS (ps)  TNS (ps)  Hold   Overflow DRC Area (um2)
@@ -60,6 +63,7 @@ ECO's estimate before repair at FF.
 19  2026-12-26   8334ec4 ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
 20  2026-12-26   366f5ac ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
 22  2026-12-27   23ec3fb ECO repair      n/a       n/a       -13.9  n/a      n/a not kept
+23  2026-12-27   86bf3d0 ECO, sign-off   +16.4     0         +0.2   n/a      0   17,958 (61%)
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -106,3 +110,6 @@ ECO's estimate before repair at FF.
 * Run 22: ``22_closing_signoff.rst``, with ``22_accumulator_loops.rst``
   (release 1.1 inside the frozen outline, and the release 1.2 ECO stopped
   in its repair)
+* Run 23: ``23_closing_signoff.rst``, with ``23_accumulator_loops.rst``
+  (releases 1.1 and 1.2 signed off inside the frozen outline, and the ECO's
+  repair fixes)

@@ -14,55 +14,82 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 
 ## Status
 
-Release 1.1 is signed off inside the outline frozen with the RTL, 215.055 x
-143.370 um. Run 22 (record `runs/22_closing_signoff.rst`) is one `make
-signoff` (NUM_CORES 8, ROUTE_CORES 12) of 891c54b in a fresh clone with an
-empty build folder. It built release 1.1 to GDS and its views in 3 h 17
-min and gave SIGNOFF PASS at `ddb_channel` (29 passed, both modes, every
-corner) with every own check passing. `signoff run --record` then ran alone
-on that build (SIGNOFF PASS, 28 passed) and wrote release 1.1's rows of
-`runs/signoff.csv`, and `signoff run --release` on the same build, from a
-clean clone of 91c04f5, gave SIGNOFF PASS (29 passed).
-
-Release 1.2 is not signed off on this database. The same `make signoff`
-went on to the ECO of release 1.2 (the saturation flag in record bit 22 and
-revision 1 in the ID register), which stopped in its functional repair
-(RSZ-3006 on the ID decode net). With the fix of 23ec3fb the repair passed
-that net and stopped on the next (RSZ-3009 on a scan hop into a new
-register), in the same build folder. Both are listed under Open and in
-`signoff/pending`. The release 1.2 signed off in run 20 was laid out at
-215.460 x 143.640 um and is not delivered.
+Releases 1.1 and 1.2 are signed off inside the outline frozen with the RTL,
+215.055 x 143.370 um, on one build (run 23, record
+`runs/23_closing_signoff.rst`). `make signoff` (NUM_CORES 8, ROUTE_CORES
+12) of 643396f in a fresh clone with an empty build folder built release
+1.1 to GDS and its views in 3 h 04 min and gave SIGNOFF PASS at
+`ddb_channel` (28 passed; the lock check had no lock to compare in that
+clone's folder and passed in the record and release runs) with every own
+check passing. That make was stopped at the ECO's functional repair, the
+clone was brought to 86bf3d0, which changes only the ECO's scripts, and
+`make signoff` ran again in the same build folder. Release 1.1 was up to
+date there and was not run again, and the ECO of release 1.2 gave SIGNOFF
+PASS at `ddb_channel_saturated` (29 passed; no lock to compare there
+either) with every own check of the ECO passing. One uninterrupted `make signoff` of the final scripts from an
+empty folder has not been run. `signoff run --record` then wrote
+both releases' rows of `runs/signoff.csv` from run 23's build (SIGNOFF PASS,
+28 passed for release 1.1 and 29 for release 1.2), and `signoff run
+--release` of release 1.1 passed (29 passed) from a clean clone of fb5e851.
+The release run of release 1.2 had not been run when this was written.
 
 Release 1.1 meets every limit of `signoff/ddb_channel.limits.toml` and
 misses three aims: 3,561 hold delay cells against fewer than 3,000, 61.2%
-routed utilization against 60%, and 45.8 ps of clk skew at SS against the
+routed utilization against 60%, and 45.4 ps of clk skew at SS against the
 30 ps aim (limit 50 ps).
 
-The figures below come from run 22 at commit 891c54b. Later commits change
-the release 1.2 ECO script (23ec3fb) and otherwise only documents, run
-records, `signoff/pending` and `runs/signoff.csv`.
+The figures below come from run 23 at commits 643396f (release 1.1) and
+86bf3d0 (release 1.2). Later commits change only documents, run records,
+`signoff/pending` and `runs/signoff.csv`.
 
-![Final layout, run 22](runs/img/22_final_layout.png)
+![Final layout of release 1.1, run 23](runs/img/23_final_layout.png)
+
+## Release 1.2
+
+Release 1.2 adds the saturation flag in record bit 22 and revision 1 in the
+ID register as a functional ECO on release 1.1's routed database. The table
+sets it against release 1.1 of the same run. Timing and clock figures are
+those of the sign-off runs, the others of the own checks.
+
+| Figure | Release 1.1, run 23 | Release 1.2, run 23 | Source |
+|---|---|---|---|
+| Record bit 22, ID | 0, 0x0DDB0004 | saturation flag, 0x0DDB0104 | signoff bench check, 12 of 12 runs each |
+| Setup at SS, TT, FF | +21.0, +138.9, +204.0 ps | +16.4, +138.0, +203.7 ps | signoff slack check |
+| Hold at SS, TT, FF, both modes | +15.7, +10.9, +0.4 ps | +15.5, +11.7, +0.2 ps | signoff slack check |
+| Accumulator loops, worst per lane 0 to 3 | +141.2, +172.9, +218.3, +65.6 ps | +141.5, +173.2, +214.9, +67.4 ps | `make accumulator-slack`, `make eco-accumulator-slack` |
+| clk skew and mean insertion at SS | 45.4, 329.7 ps | 45.5, 330.1 ps | signoff clocks check |
+| Clock slew | 49.8 ps | 58.4 ps (limit 60) | signoff clocks check |
+| New registers' clock arrival against their reference registers | n/a | 24 of 24 within 10 ps, worst 0.7 ps | `make eco-arrivals` |
+| Cells added, removed, resized, moved; nets rerouted | n/a | 154, 1, 0, 0; 742 (goals 250, 0, 0; 1,500) | signoff frozen and goals checks |
+| Utilization after routing | 61.2% | 61.3% (12,231 um2 cells) | signoff placement check |
+| Hold delay cells | 3,561 | 3,594 | `make hold-cells`, `make eco-hold-cells` |
+| SLVT share | 12.8% of 79,612 cells | 12.7% of 79,765 cells | `make slvt-share`, `make eco-slvt-share` |
+| Power, workload | 105.0 mW | 105.1 mW | signoff power check |
+| Static IR drop, VDD and VSS | 1.79%, 2.49% (17.4 mV) | 1.79%, 2.49% (17.4 mV) | signoff ir check |
+| Scan chains 0 to 7 | 1700, 1703, 1695, 1705, 1703, 1697, 1703, 1699 | 1700, 1703, 1696, 1707, 1705, 1701, 1708, 1709 | `make scan-shift`, `make eco-scan-shift`, 8 of 8 shifted |
+| Pins, outline, port budgets | the pin table | the pin table | `make check-pins`, `make eco-check-pins` |
+
+![Release 1.2 with the ECO's cells marked, run 23](runs/img/23_eco_cells.png)
 
 ## Targets and results
 
 The targets are those of the specification and `signoff/ddb_channel.limits.toml`,
-and the results are release 1.1's in run 22.
+and the results are release 1.1's in run 23.
 
-| Target | Specification | Release 1.1, run 22 | Source |
+| Target | Specification | Release 1.1, run 23 | Source |
 |---|---|---|---|
 | Outline | 3:2, long edges north and south, fixed at RTL freeze: 215.055 x 143.370 um (30,832.4 um2) | 215.055 x 143.370 um, core 210.708 x 139.050 um | signoff goals check, `make check-pins` |
 | Throughput | 1000 pixels per kcycle | 1000 | signoff bench check, `test=workload` |
 | Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +18.3 ps, routed and extracted | signoff slack check |
-| Setup at TT and FF | >= 0 | +137.1 ps, +201.5 ps | signoff slack check |
-| Hold at every corner, both modes | >= 0 | +1.1 ps worst (FF; +11.5 at TT, +17.0 at SS) | signoff slack check |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +21.0 ps, routed and extracted | signoff slack check |
+| Setup at TT and FF | >= 0 | +138.9 ps, +204.0 ps | signoff slack check |
+| Hold at every corner, both modes | >= 0 | +0.4 ps worst (FF; +10.9 at TT, +15.7 at SS) | signoff slack check |
 | Fabric clock | 2.5 ns | no failing path | signoff slack check |
-| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 329.5 ps mean, 45.8 ps skew | signoff clocks check and `6_final.arrivals.rpt` |
-| Port registers from the mean arrival | within 30 ps | 15.5 ps | signoff clocks check |
-| Clock slew | at most 60 ps | 50.0 ps | signoff clocks check |
+| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 329.7 ps mean, 45.4 ps skew | signoff clocks check and `6_final.arrivals.rpt` |
+| Port registers from the mean arrival | within 30 ps | 15.7 ps | signoff clocks check |
+| Clock slew | at most 60 ps | 49.8 ps | signoff clocks check |
 | Slew and load at every corner | 320 ps, library load | 0 misses | signoff electrical check |
-| Accumulator-loop slack per lane | reported | worst +66.1 ps (lane 3 sum2), `runs/22_accumulator_loops.rst` | `make accumulator-slack` |
+| Accumulator-loop slack per lane | reported | worst +65.6 ps (lane 3 sum2), `runs/23_accumulator_loops.rst` | `make accumulator-slack` |
 | SLVT share | at most 25% | 12.8% of 79,612 cells | `make slvt-share` |
 | Utilization after routing | at most 60% (aim) | 61.2% (12,210 um2 cells and 5,618 um2 SRAMs), aim missed | signoff placement check |
 | Cells | 53,000 planned, 106,000 ceiling | 73,490 at synthesis, 79,612 placed (fillers excluded) | signoff size and placement checks |
@@ -79,8 +106,8 @@ and the results are release 1.1's in run 22.
 
 ## Closed
 
-- Release 1.1 inside the frozen outline from one clean `make signoff`
-  (run 22). The floorplan takes the outline of specification section 5.9
+- Release 1.1 inside the frozen outline from a clean `make signoff` (run
+  23, as in run 22 before it). The floorplan takes the outline of specification section 5.9
   as a fixed input, and no later stage sizes or moves the die. The pins
   follow the regions and layers of specification section 5.6, and the pin
   table `constraints/ddb_channel.pins.txt` is written by `make pin-table`
@@ -93,10 +120,12 @@ and the results are release 1.1's in run 22.
   (`eco/saturated_*.tcl`) find the clamp selects by their function, the
   lane select, the tie cell and the ID decode by query, put each new scan
   flip-flop on its reference register's leaf clock net beside it and
-  stitch it before that register, repair the new paths in both modes with
-  release 1.1 held, and reroute only the changed nets with every other wire
-  held. They signed off on run 20's database at the earlier outline (record
-  `runs/20_closing_signoff.rst`), not yet on run 22's.
+  stitch it before that register through a buffer of its own, repair the
+  new paths in both modes with release 1.1 held and timed on its
+  extraction, and reroute only the changed nets with every other wire held.
+  The routed and extracted result then passes through the flow's repair ECO
+  (`ECO_MODE=repair`), which mends any hold miss that the reroute leaves.
+  Release 1.2 is signed off on run 23's release 1.1 database.
 - Specification, interface, design review table and integration notes in
   `doc/`, with the views and how to build them, the clock insertion delays
   and skew, port budgets, reset lengths, scan chains, power, IR drop and the
@@ -132,20 +161,11 @@ and the results are release 1.1's in run 22.
 
 ## Open
 
-- Release 1.2 on run 22's database. The ECO's functional repair stops in
-  the resizer. First `RSZ-3006 Failed to insert buffer before loads for net
-  access_read_data[24]`: the revision gate stood 97 um from the ID decode,
-  over the repair's 80 um wire limit, and the decode's other loads are held.
-  Commit 23ec3fb puts a buffer beside the decode driver, after which the
-  wire repair passes and hold repair stops with `RSZ-3009 insert_buffer
-  failed on drvr_pin u_solve/carry_stage[14].control[13]$_DFF_P_/QN`, a
-  net that drives both a held inverter and the scan input of a new
-  register. Not yet mended; the next step is a net of its own for each new
-  register's inputs. The ECO's estimate before repair reads 133 hold misses
-  at FF down to -13.9 ps, most on held paths that the extracted release 1.1
-  meets (+1.1 ps).
+- Both releases come from one build folder, but not from one uninterrupted
+  `make signoff`: the ECO's scripts were changed between release 1.1's
+  sign-off and the ECO (run 23 record, section 1).
 - Release 1.1 misses three aims, each after three attempts on the earlier
-  outline (runs 15 to 17) and again in run 22:
+  outline (runs 15 to 17) and again in runs 22 and 23:
   - Hold delay cells: 3,561 against fewer than 3,000. The register class
     between clock gates (1,786 cells) follows the 13 ps repair margin at
     global route, which covers the loss from global route to extraction. A
@@ -153,17 +173,27 @@ and the results are release 1.1's in run 22.
     (run 18 record, `runs/18_margin_trial.rst`); the repair ECO does not
     yet use the shift-mode step of `eco/saturated_repair.tcl`.
   - Routed utilization: 61.2% against 60%. It follows the delay cells.
-  - clk skew at SS: 45.8 ps against the 30 ps aim, within the 50 ps limit.
-- Hold at FF is +1.1 ps in run 22, the smallest margin of the design; the
-  worst end is `g_lane[0].u_lane/horizontal_reference[40]` to
-  `vertical_reference[40]` in both modes.
+  - clk skew at SS: 45.4 ps against the 30 ps aim, within the 50 ps limit.
+- Hold at FF is +0.4 ps in release 1.1 of run 23 (+1.1 ps in run 22), the
+  smallest margin of the design; the worst end is
+  `g_lane[0].u_lane/horizontal_reference[40]` to `vertical_reference[40]`
+  in both modes.
+  Release 1.2 keeps that end at +0.2 ps.
+- Release 1.2's clock slew is 58.4 ps against the 60 ps limit (release
+  1.1: 49.8 ps). The ECO reroutes every leaf clock net that gained a new
+  register, with the other wires held, and the worst pin is
+  `u_solve/pixel_control[5]` on the leaf net that took
+  `pixel_control[21]`. The ECO's route sets no slew margin.
+- The picture of release 1.2 marks the 110 cells of the ECO's first route
+  (`eco/image.tcl` reads the route stage's list), not the 44 that the
+  repair after the route added.
 - Release 1.2: sign-off's mutant draw does not fall in the new logic (the
-  draw was the same in runs 19 and 20); 21 hand-built mutants were all
+  draw was the same in runs 19, 20 and 23); 21 hand-built mutants were all
   killed by the patched bench in a scratch build of run 19 that is not
   kept.
 - `hclk` skew: the `hclk` lockup latch, clocked one buffer above its leaf,
-  comes about 30 ps before the other `hclk` sinks at SS (33.6 ps of skew in
-  run 22). No limit covers `hclk` skew, and the integration notes report
+  comes about 30 ps before the other `hclk` sinks at SS (33.5 ps of skew in
+  run 23). No limit covers `hclk` skew, and the integration notes report
   it.
 - Two mutants survive that no port can show (18 and 105 in the sign-off's
   numbering). Mutant 18 drops the reset term of a lane's control clock-gate
@@ -186,10 +216,11 @@ and the results are release 1.1's in run 22.
   database, with each gate's SE pin held at 0 ahead of the constraints
   (`runs/14_shift_hold.rst`, `tests/icg_shift`).
 - CI time depends on the machine. `bash .ci/run` with an empty HOME passed
-  from a clean clone of 42d15e5 in 1,138 s and of 891c54b in 1,080 s, each
-  under `nice` beside a `make signoff` of eight threads, and of 91c04f5 in
-  1,237 s beside a sign-off run, against the aim of 20 minutes. Global placement of about 80,000 cells, mostly on one thread,
-  sets the floor on every machine.
+  from a clean clone of 891c54b in 1,080 s under `nice` beside a `make
+  signoff` of eight threads, and of 86bf3d0 in 1,704 s under `nice` beside
+  the ECO's route and a record run, against the aim of 20 minutes. Global
+  placement of about 80,000 cells, mostly on one thread, sets the floor on
+  every machine.
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 4:
   VDD 3.78%, VSS 5.81%). The integration notes give both figures.
