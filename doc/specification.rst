@@ -895,8 +895,8 @@ shift-mode step holds the test enable of every clock gate at 0. Only the
 changed nets are then rerouted, with every other wire held, together with
 the nets whose wiring would block a new cell's pins. A hold miss that the
 reroute leaves, for example on a leaf clock net that gained a new register,
-is mended after extraction by the flow's repair ECO, which adds delay cells
-and reroutes only the nets that they change.
+is mended after extraction by the flow's repair ECO, which adds buffers and
+delay cells and reroutes only the nets that these change.
 
 Release 1.2 is judged with ``signoff/ddb_channel_saturated.toml``, which
 includes the same locked limits. Its [frozen] table is taken from the final
