@@ -242,6 +242,16 @@ sign-off of release 1.2:
 
 It rewrote release 1.2's rows, which were run 20's (die 30,832.4 um2, setup
 0.016412 ns, hold 0.0002 ns, power 105.089 mW, wire 554,679 um).
+``signoff run --release`` of both configurations (seven jobs each, side by
+side) then ran from a clone of 1709c01, which holds both releases' rows,
+from 07:22 to 07:49:57 UTC:
+
+::
+
+    SIGNOFF PASS ddb_channel: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    SIGNOFF PASS ddb_channel_saturated: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
 
 ``bash .ci/run`` with an empty HOME passed from a clean clone of 86bf3d0 in
 1,704 s under ``nice``, beside the ECO and the first record run.
@@ -252,9 +262,9 @@ It rewrote release 1.2's rows, which were run 20's (die 30,832.4 um2, setup
 Releases 1.1 and 1.2 come from one build folder but not from one
 uninterrupted ``make signoff`` of one commit, as section 1 describes. The
 second make read the ECO's recipe of 86bf3d0, and release 1.1's stamps
-matched it, so nothing of release 1.1 ran twice. The release run of
-release 1.1 used fb5e851, whose ``signoff/pending`` still held the release
-1.2 row that a later commit removes. The 44 cells of the repair after the
+matched it, so nothing of release 1.1 ran twice. The first release
+run of release 1.1 used fb5e851, whose ``signoff/pending`` still held the
+release 1.2 row; the release runs of 1709c01 do not. The 44 cells of the repair after the
 route are not marked in the picture, and 11 of them were not itemized by
 kind. The post-route repair times the functional mode only; shift mode was
 timed after it by the ECO's check and by sign-off, not repaired.

@@ -30,8 +30,8 @@ either) with every own check of the ECO passing. One uninterrupted `make signoff
 empty folder has not been run. `signoff run --record` then wrote
 both releases' rows of `runs/signoff.csv` from run 23's build (SIGNOFF PASS,
 28 passed for release 1.1 and 29 for release 1.2), and `signoff run
---release` of release 1.1 passed (29 passed) from a clean clone of fb5e851.
-The release run of release 1.2 had not been run when this was written.
+--release` then gave SIGNOFF PASS for both from a clean clone of 1709c01,
+which holds those rows (29 passed for release 1.1, 30 for release 1.2).
 
 Release 1.1 meets every limit of `signoff/ddb_channel.limits.toml` and
 misses three aims: 3,561 hold delay cells against fewer than 3,000, 61.2%
@@ -179,6 +179,10 @@ and the results are release 1.1's in run 23.
   `g_lane[0].u_lane/horizontal_reference[40]` to `vertical_reference[40]`
   in both modes.
   Release 1.2 keeps that end at +0.2 ps.
+- Detailed routing did not repeat exactly at the same thread counts: run
+  23 gave run 22's figures to the last digit through global route, but its
+  routed figures differ a little (hold at FF +0.4 against +1.1 ps, wire
+  553,683 against 553,616 um).
 - Release 1.2's clock slew is 58.4 ps against the 60 ps limit (release
   1.1: 49.8 ps). The ECO reroutes every leaf clock net that gained a new
   register, with the other wires held, and the worst pin is
