@@ -16,9 +16,9 @@ x 143.370 um (specification, section 5.9). Ports, registers and behaviour
 are specified in GLANDON-DDB Channel Interface, and the floorplan,
 clocking and budgets in GLANDON-DDB Channel Specification.
 
-The measured figures in sections 4, 7 and 8 come from run 23, which built
+The measured figures in sections 4, 7 and 8 come from run 24, which built
 release 1.1 at this outline with ``make signoff`` from a clean checkout of
-commit 643396f and an empty build folder. Sign-off passed with 28 checks
+commit 4870f76 and an empty build folder. Sign-off passed with 29 checks
 passing and none failing, as described in the run record. A figure from
 another run names that run.
 
@@ -229,22 +229,22 @@ hclk    east   2.5 ns      5.0 ns
 ======= ====== =========== ===========
 
 The chip balances its own tree against the insertion delays of the block,
-which the Liberty views carry. The insertion delays of run 23 are listed
+which the Liberty views carry. The insertion delays of run 24 are listed
 below, from the final stage's report on the extracted layout
 (``build/flow/reports/6_final.arrivals.rpt``). Minimum, mean and maximum are
 taken over every sink of the clock, and the skew is the maximum less the
 minimum. The last column is the largest distance of a port register's
-arrival from the mean, from the sign-off clocks check of run 23, over the
+arrival from the mean, from the sign-off clocks check of run 24, over the
 1,050 ``clk`` and 78 ``hclk`` port registers. The outside delays of section 3
 count from that mean.
 
 ======= ====== ====== ======== ======== ======== ======== ==============
 Clock   Corner Sinks  Minimum  Mean     Maximum  Skew     Port registers
 ======= ====== ====== ======== ======== ======== ======== ==============
-clk     SS     13,520 310.5 ps 329.7 ps 355.9 ps 45.4 ps  15.7 ps
-clk     FF     13,520 184.6 ps 201.0 ps 219.7 ps 35.1 ps  13.0 ps
-hclk    SS     87     50.3 ps  80.4 ps  83.8 ps  33.5 ps  3.4 ps
-hclk    FF     87     27.7 ps  45.5 ps  48.7 ps  21.0 ps  3.2 ps
+clk     SS     13,520 309.9 ps 329.5 ps 355.7 ps 45.8 ps  15.5 ps
+clk     FF     13,520 184.8 ps 200.9 ps 219.8 ps 35.1 ps  12.6 ps
+hclk    SS     87     49.4 ps  79.6 ps  83.0 ps  33.6 ps  3.4 ps
+hclk    FF     87     27.1 ps  45.2 ps  48.3 ps  21.2 ps  3.2 ps
 ======= ====== ====== ======== ======== ======== ======== ==============
 
 The ``clk`` tree aims at about 300 ps of insertion delay and 30 ps of skew,
@@ -320,7 +320,7 @@ and ``scan_en`` drives the test enable of every clock gate. A chain that holds
 flip-flops of both clocks has a lockup latch at the join. Each scan flip-flop
 passes its data on inverted from QN, so a chain of odd length inverts.
 
-The chains of run 23 hold 13,605 flip-flops and two lockup latches. They are
+The chains of run 24 hold 13,605 flip-flops and two lockup latches. They are
 listed below with the length and inversion that ``make scan-shift`` found
 when it shifted each chain end to end on the final netlist. All eight
 passed, and the lengths equal those of the clock-tree stage's scan report
@@ -346,7 +346,7 @@ The longest chain sets a full load at 1,705 shift cycles.
 ===================
 
 The power figure is that of the sign-off power check on the final netlist of
-run 23, at the typical corner (0.7 V) with extracted parasitics. Its
+run 24, at the typical corner (0.7 V) with extracted parasitics. Its
 activity comes from the testbench run ``test=workload`` (GLANDON-DDB Channel
 Specification, section 8), simulated on that netlist in the func mode with
 ``clk`` at 0.89 ns and ``hclk`` at 2.5 ns. The run lasts 8,216 ns (9,231
@@ -359,22 +359,22 @@ out.
 The SRAMs account for 45.5 mW. Of this, 25.5 mW is the power of their
 typical Liberty view at the workload's activity, and 20 mW is the 2.5 mW for
 each SRAM that the specification assumes, which the sign-off adds to each
-instance. The figures of run 23 are listed below, with each group as the
+instance. The figures of run 24 are listed below, with each group as the
 power check reports it.
 
 ========================== ==================== ==============================
 Figure                     Value                Source
 ========================== ==================== ==============================
-Power, workload            105.0 mW             signoff power check, run 23
-Clock network              14.3 mW              signoff power check, run 23
-Sequential cells           19.0 mW              signoff power check, run 23
-Combinational cells        26.2 mW              signoff power check, run 23
-SRAMs, Liberty view        25.5 mW              signoff power check, run 23
+Power, workload            105.0 mW             signoff power check, run 24
+Clock network              14.3 mW              signoff power check, run 24
+Sequential cells           19.0 mW              signoff power check, run 24
+Combinational cells        26.2 mW              signoff power check, run 24
+SRAMs, Liberty view        25.5 mW              signoff power check, run 24
 SRAMs, assumed             2.5 mW each, 20 mW   specification
-Leakage, included above    1.2 mW               signoff power check, run 23
-Energy of the workload     862.8 nJ             signoff power check, run 23
-Static drop, VDD           1.79% (12.5 mV)      signoff ir check, run 23
-Static drop, VSS           2.49% (17.4 mV)      signoff ir check, run 23
+Leakage, included above    1.2 mW               signoff power check, run 24
+Energy of the workload     862.8 nJ             signoff power check, run 24
+Static drop, VDD           1.79% (12.5 mV)      signoff ir check, run 24
+Static drop, VSS           2.49% (17.4 mV)      signoff ir check, run 24
 ========================== ==================== ==============================
 
 The block's static drop is held to the specification's 3% per rail at that
@@ -382,14 +382,14 @@ power, with ideal supplies at the feed points. Each rail is fed at bump sites
 on its M9 straps on a 50 um pitch, 12 sites for VDD and 15 for VSS. Each site
 is taken as a 16 um pad on the one M9 strap of its rail beneath it, fed at
 five points 4 um apart along the pad. The pads of the five north VSS sites
-reach past the end of their straps and are fed at three points. In run 23
+reach past the end of their straps and are fed at three points. In run 24
 the worst drop lies at (88.6, 98.0) um on VDD, between the rows of VDD sites
 at y = 65 and 115 um, and at (108.1, 5.9) um on VSS, at the south edge below
 the first row of VSS sites. A chip that feeds the block more sparsely sees a
 larger drop. The chip's own drop up to the bumps adds to the block's, so the
 chip must budget the block's figure within its own limit.
 
-The layout of run 23 was not analysed with a single feed point a site. With
+The layout of run 24 was not analysed with a single feed point a site. With
 one feed point a site, the layout of run 4 dropped 3.78% (26.4 mV) on VDD,
 at the east edge 42 um beyond the last VDD column, and 5.81% (40.7 mV) on
 VSS, at the south edge 34 um below the first VSS row (signoff ir check, run
@@ -434,7 +434,7 @@ revision 0 must ignore bit 22, which is zero in releases 1.0 and 1.1.
 Release 1.2 is made by a functional ECO on the routed database of release
 1.1. Its views have the file names of section 2 and are written to
 ``build/eco/views/`` from the ECO's final database, while ``build/views/``
-keeps those of release 1.1. The figures below come from run 23, whose
+keeps those of release 1.1. The figures below come from run 24, whose
 release 1.2 was made on the release 1.1 of sections 4, 7 and 8.
 
 The 24 new scan flip-flops lengthen the chains, which ``make eco-scan-shift``
@@ -455,18 +455,17 @@ Chain  Flip-flops Inverted
 ====== ========== ========
 
 The clock and power figures of release 1.2 that differ from release 1.1's
-are listed below. Each new register's clock arrives within 0.7 ps of its
+are listed below. Each new register's clock arrives within 0.5 ps of its
 reference register's (``make eco-arrivals``).
 
 ========================== ==================== ==============================
 Figure                     Value                Source
 ========================== ==================== ==============================
-clk mean insertion, SS      330.1 ps             signoff clocks check
-clk skew, SS               45.5 ps              signoff clocks check
-Port registers, SS         15.7 ps              signoff clocks check
-Clock slew, worst pin      58.4 ps              signoff clocks check
+clk skew, SS               45.7 ps              signoff clocks check
+Port registers, SS         15.8 ps              signoff clocks check
+Clock slew, worst pin      56.7 ps              signoff clocks check
 Power, workload            105.1 mW             signoff power check
 Energy of the workload     863.4 nJ             signoff power check
 Static drop, VDD           1.79% (12.5 mV)      signoff ir check
-Static drop, VSS           2.49% (17.4 mV)      signoff ir check
+Static drop, VSS           2.48% (17.4 mV)      signoff ir check
 ========================== ==================== ==============================

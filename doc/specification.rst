@@ -856,16 +856,16 @@ by the sign-off command with ``signoff/ddb_channel.toml``.
 9 Release
 =========
 
-Release 1.1 of the channel is the build of run 23: ``make signoff`` from a
-clean checkout of commit 643396f with an empty build folder. Its sign-off
+Release 1.1 of the channel is the build of run 24: ``make signoff`` from a
+clean checkout of commit 4870f76 with an empty build folder. Its sign-off
 run gave SIGNOFF PASS at ``ddb_channel`` in both modes at every corner, and
 every own check passed. The block is laid out inside the outline of section 5.9, and its
 pins, placed by the rules of section 5.6, are those of the pin table
 ``constraints/ddb_channel.pins.txt``, to which the pin check holds the
 views. The function, the ports and their budgets and the bench are those of
 release 1.0, which was laid out at 215.460 x 143.640 um with other pin
-positions. Release 1.1 meets the clk skew ceiling of section 6.1 (45.4 ps at
-SS, 329.7 ps mean) and is released with two aims missed: 3,561 hold delay
+positions. Release 1.1 meets the clk skew ceiling of section 6.1 (45.8 ps at
+SS, 329.5 ps mean) and is released with two aims missed: 3,561 hold delay
 cells against fewer than 3,000 and 61.2% routed utilization against 60%.
 Their causes are given in the README and the run records.
 
@@ -876,7 +876,7 @@ the record order, the latency, the throughput, the ports, the pins, the port
 budgets and the outline are those of release 1.1.
 
 Release 1.2 is made as a functional ECO on the routed database of release
-1.1 (run 23). The RTL, testbench, cases, constraints and flow scripts of the
+1.1 (run 24). The RTL, testbench, cases, constraints and flow scripts of the
 frozen design stay as they are, so ``make`` still rebuilds release 1.1. The
 change to the RTL, the model, the case generator and the testbench is a
 patch in ``eco/`` that ``make`` applies to a copy of the checkout, and the
@@ -926,6 +926,6 @@ The ECO is to resize no cell of release 1.1, so the bound on resized cells
 is 0 and the bound on added cells carries the whole estimate. The repair
 before routing holds every cell of release 1.1. The repair after routing
 could resize one for a setup, slew or load miss, and the goals check then
-fails. In run 23 the ECO added
-154 cells, removed the tie cell, resized and moved none and rerouted
-742 nets.
+fails. In run 24 the ECO added
+153 cells, removed the tie cell, resized and moved none and rerouted
+725 nets.

@@ -44,6 +44,7 @@ extraction after detailed route, hold at FF).
 21 2026-12-26   42d15e5 clock tree      0.0       0         n/a    n/a      n/a 17,541 (60%)
 22 2026-12-26   891c54b GDS, sign-off   +18.3     0         +1.1   0        0   17,937 (61%)
 23 2026-12-27   643396f GDS, sign-off   +21.0     0         +0.4   0        0   17,937 (61%)
+24 2026-12-27   4870f76 GDS, sign-off   +18.3     0         +1.1   0        0   17,937 (61%)
 == ============ ======= =============== ========= ========= ====== ======== === ===============
 
 Release 1.2 is an ECO on a release 1.1 build, so its runs are listed apart.
@@ -64,6 +65,7 @@ the scripts of 86bf3d0.
 20  2026-12-26   366f5ac ECO, sign-off   +19.8     0         +2.8   n/a      0   17,983 (61%)
 22  2026-12-27   23ec3fb ECO repair      n/a       n/a       -13.9  n/a      n/a not kept
 23  2026-12-27   86bf3d0 ECO, sign-off   +16.4     0         +0.2   n/a      0   17,958 (61%)
+24  2026-12-27   4870f76 ECO, sign-off   +13.2     0         +1.0   n/a      0   17,958 (61%)
 === ============ ======= =============== ========= ========= ====== ======== === ===============
 
 2 Records
@@ -113,3 +115,5 @@ the scripts of 86bf3d0.
 * Run 23: ``23_closing_signoff.rst``, with ``23_accumulator_loops.rst``
   (releases 1.1 and 1.2 signed off inside the frozen outline, and the ECO's
   repair fixes)
+* Run 24: ``24_closing_signoff.rst``, with ``24_accumulator_loops.rst``
+  (releases 1.1 and 1.2 from one uninterrupted ``make signoff``)

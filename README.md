@@ -15,34 +15,30 @@ pixel lanes and a solve unit, and is hardened flat on ASAP7 at 1.125 GHz.
 ## Status
 
 Releases 1.1 and 1.2 are signed off inside the outline frozen with the RTL,
-215.055 x 143.370 um, on one build (run 23, record
-`runs/23_closing_signoff.rst`). `make signoff` (NUM_CORES 8, ROUTE_CORES
-12) of 643396f in a fresh clone with an empty build folder built release
-1.1 to GDS and its views in 3 h 04 min and gave SIGNOFF PASS at
-`ddb_channel` (28 passed; the lock check had no lock to compare in that
-clone's folder and passed in the record and release runs) with every own
-check passing. That make was stopped at the ECO's functional repair, the
-clone was brought to 86bf3d0, which changes only the ECO's scripts, and
-`make signoff` ran again in the same build folder. Release 1.1 was up to
-date there and was not run again, and the ECO of release 1.2 gave SIGNOFF
-PASS at `ddb_channel_saturated` (29 passed; no lock to compare there
-either) with every own check of the ECO passing. One uninterrupted `make signoff` of the final scripts from an
-empty folder has not been run. `signoff run --record` then wrote
-both releases' rows of `runs/signoff.csv` from run 23's build (SIGNOFF PASS,
-28 passed for release 1.1 and 29 for release 1.2), and `signoff run
---release` then gave SIGNOFF PASS for both from a clean clone of 1709c01,
-which holds those rows (29 passed for release 1.1, 30 for release 1.2).
+215.055 x 143.370 um, from one uninterrupted `make signoff` (run 24, record
+`runs/24_closing_signoff.rst`). That make (NUM_CORES 8, ROUTE_CORES 12) of
+4870f76 ran in a fresh clone beside the project with an empty build folder.
+It built release 1.1 to GDS and its views and gave SIGNOFF PASS at
+`ddb_channel` (29 passed, the lock check among them) after 3 h 28 min, then
+made release 1.2 by the ECO on that database and gave SIGNOFF PASS at
+`ddb_channel_saturated` (30 passed) after 5 h 14 min in all, with every own
+check of both releases passing. `signoff run --record` then wrote both
+releases' rows of `runs/signoff.csv` from run 24's build (SIGNOFF PASS, 28
+passed for release 1.1 and 29 for release 1.2). `signoff run --release` of
+release 1.1 gave SIGNOFF PASS (29 passed) from a clean clone of 7a147d1,
+which holds release 1.1's new rows. The release runs of both releases from
+the commit that holds both releases' rows have not ended at this commit.
 
 Release 1.1 meets every limit of `signoff/ddb_channel.limits.toml` and
 misses three aims: 3,561 hold delay cells against fewer than 3,000, 61.2%
-routed utilization against 60%, and 45.4 ps of clk skew at SS against the
+routed utilization against 60%, and 45.8 ps of clk skew at SS against the
 30 ps aim (limit 50 ps).
 
-The figures below come from run 23 at commits 643396f (release 1.1) and
-86bf3d0 (release 1.2). Later commits change only documents, run records,
-`signoff/pending` and `runs/signoff.csv`.
+The figures below come from run 24 at commit 4870f76. Later commits change
+only documents, run records, `runs/signoff.csv` and the text of one row of
+`signoff/pending`.
 
-![Final layout of release 1.1, run 23](runs/img/23_final_layout.png)
+![Final layout of release 1.1, run 24](runs/img/24_final_layout.png)
 
 ## Release 1.2
 
@@ -51,45 +47,45 @@ ID register as a functional ECO on release 1.1's routed database. The table
 sets it against release 1.1 of the same run. Timing and clock figures are
 those of the sign-off runs, the others of the own checks.
 
-| Figure | Release 1.1, run 23 | Release 1.2, run 23 | Source |
+| Figure | Release 1.1, run 24 | Release 1.2, run 24 | Source |
 |---|---|---|---|
 | Record bit 22, ID | 0, 0x0DDB0004 | saturation flag, 0x0DDB0104 | signoff bench check, 12 of 12 runs each |
-| Setup at SS, TT, FF | +21.0, +138.9, +204.0 ps | +16.4, +138.0, +203.7 ps | signoff slack check |
-| Hold at SS, TT, FF, both modes | +15.7, +10.9, +0.4 ps | +15.5, +11.7, +0.2 ps | signoff slack check |
-| Accumulator loops, worst per lane 0 to 3 | +141.2, +172.9, +218.3, +65.6 ps | +141.5, +173.2, +214.9, +67.4 ps | `make accumulator-slack`, `make eco-accumulator-slack` |
-| clk skew and mean insertion at SS | 45.4, 329.7 ps | 45.5, 330.1 ps | signoff clocks check |
-| Clock slew | 49.8 ps | 58.4 ps (limit 60) | signoff clocks check |
-| New registers' clock arrival against their reference registers | n/a | 24 of 24 within 10 ps, worst 0.7 ps | `make eco-arrivals` |
-| Cells added, removed, resized, moved; nets rerouted | n/a | 154, 1, 0, 0; 742 (goals 250, 0, 0; 1,500) | signoff frozen and goals checks |
+| Setup at SS, TT, FF | +18.3, +137.1, +201.5 ps | +13.2, +135.6, +201.0 ps | signoff slack check |
+| Hold at SS, TT, FF, both modes | +17.0, +11.5, +1.1 ps | +15.9, +12.1, +1.0 ps | signoff slack check |
+| Accumulator loops, worst per lane 0 to 3 | +144.2, +171.6, +219.2, +66.1 ps | +144.8, +171.6, +214.9, +67.0 ps | `make accumulator-slack`, `make eco-accumulator-slack` |
+| clk skew and mean insertion at SS | 45.8, 329.5 ps | 45.7, 329.5 ps | signoff clocks check |
+| Clock slew | 50.0 ps | 56.7 ps (limit 60) | signoff clocks check |
+| New registers' clock arrival against their reference registers | n/a | 24 of 24 within 10 ps, worst 0.5 ps | `make eco-arrivals` |
+| Cells added, removed, resized, moved; nets rerouted | n/a | 153, 1, 0, 0; 725 (goals 250, 0, 0; 1,500) | signoff frozen and goals checks |
 | Utilization after routing | 61.2% | 61.3% (12,231 um2 cells) | signoff placement check |
-| Hold delay cells | 3,561 | 3,594 | `make hold-cells`, `make eco-hold-cells` |
-| SLVT share | 12.8% of 79,612 cells | 12.7% of 79,765 cells | `make slvt-share`, `make eco-slvt-share` |
+| Hold delay cells | 3,561 | 3,593 | `make hold-cells`, `make eco-hold-cells` |
+| SLVT share | 12.8% of 79,612 cells | 12.7% of 79,764 cells | `make slvt-share`, `make eco-slvt-share` |
 | Power, workload | 105.0 mW | 105.1 mW | signoff power check |
-| Static IR drop, VDD and VSS | 1.79%, 2.49% (17.4 mV) | 1.79%, 2.49% (17.4 mV) | signoff ir check |
+| Static IR drop, VDD and VSS | 1.79%, 2.49% (17.4 mV) | 1.79%, 2.48% (17.4 mV) | signoff ir check |
 | Scan chains 0 to 7 | 1700, 1703, 1695, 1705, 1703, 1697, 1703, 1699 | 1700, 1703, 1696, 1707, 1705, 1701, 1708, 1709 | `make scan-shift`, `make eco-scan-shift`, 8 of 8 shifted |
 | Pins, outline, port budgets | the pin table | the pin table | `make check-pins`, `make eco-check-pins` |
 
-![Release 1.2 with the ECO's cells marked, run 23](runs/img/23_eco_cells.png)
+![Release 1.2 with the ECO's cells marked, run 24](runs/img/24_eco_cells.png)
 
 ## Targets and results
 
 The targets are those of the specification and `signoff/ddb_channel.limits.toml`,
-and the results are release 1.1's in run 23.
+and the results are release 1.1's in run 24.
 
-| Target | Specification | Release 1.1, run 23 | Source |
+| Target | Specification | Release 1.1, run 24 | Source |
 |---|---|---|---|
 | Outline | 3:2, long edges north and south, fixed at RTL freeze: 215.055 x 143.370 um (30,832.4 um2) | 215.055 x 143.370 um, core 210.708 x 139.050 um | signoff goals check, `make check-pins` |
 | Throughput | 1000 pixels per kcycle | 1000 | signoff bench check, `test=workload` |
 | Results bit-exact against the model | every record | 12 of 12 bench runs pass | signoff bench check |
-| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +21.0 ps, routed and extracted | signoff slack check |
-| Setup at TT and FF | >= 0 | +138.9 ps, +204.0 ps | signoff slack check |
-| Hold at every corner, both modes | >= 0 | +0.4 ps worst (FF; +10.9 at TT, +15.7 at SS) | signoff slack check |
+| Compute clock at SS with OCV | 889 ps, setup slack >= 0 | +18.3 ps, routed and extracted | signoff slack check |
+| Setup at TT and FF | >= 0 | +137.1 ps, +201.5 ps | signoff slack check |
+| Hold at every corner, both modes | >= 0 | +1.1 ps worst (FF; +11.5 at TT, +17.0 at SS) | signoff slack check |
 | Fabric clock | 2.5 ns | no failing path | signoff slack check |
-| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 329.7 ps mean, 45.4 ps skew | signoff clocks check and `6_final.arrivals.rpt` |
-| Port registers from the mean arrival | within 30 ps | 15.7 ps | signoff clocks check |
-| Clock slew | at most 60 ps | 49.8 ps | signoff clocks check |
+| clk insertion and skew at SS | at most 350 ps and 50 ps (aim 300 and 30) | 329.5 ps mean, 45.8 ps skew | signoff clocks check and `6_final.arrivals.rpt` |
+| Port registers from the mean arrival | within 30 ps | 15.5 ps | signoff clocks check |
+| Clock slew | at most 60 ps | 50.0 ps | signoff clocks check |
 | Slew and load at every corner | 320 ps, library load | 0 misses | signoff electrical check |
-| Accumulator-loop slack per lane | reported | worst +65.6 ps (lane 3 sum2), `runs/23_accumulator_loops.rst` | `make accumulator-slack` |
+| Accumulator-loop slack per lane | reported | worst +66.1 ps (lane 3 sum2), `runs/24_accumulator_loops.rst` | `make accumulator-slack` |
 | SLVT share | at most 25% | 12.8% of 79,612 cells | `make slvt-share` |
 | Utilization after routing | at most 60% (aim) | 61.2% (12,210 um2 cells and 5,618 um2 SRAMs), aim missed | signoff placement check |
 | Cells | 53,000 planned, 106,000 ceiling | 73,490 at synthesis, 79,612 placed (fillers excluded) | signoff size and placement checks |
@@ -107,7 +103,7 @@ and the results are release 1.1's in run 23.
 ## Closed
 
 - Release 1.1 inside the frozen outline from a clean `make signoff` (run
-  23, as in run 22 before it). The floorplan takes the outline of specification section 5.9
+  24, as in runs 22 and 23 before it). The floorplan takes the outline of specification section 5.9
   as a fixed input, and no later stage sizes or moves the die. The pins
   follow the regions and layers of specification section 5.6, and the pin
   table `constraints/ddb_channel.pins.txt` is written by `make pin-table`
@@ -125,7 +121,7 @@ and the results are release 1.1's in run 23.
   extraction, and reroute only the changed nets with every other wire held.
   The routed and extracted result then passes through the flow's repair ECO
   (`ECO_MODE=repair`), which mends any hold miss that the reroute leaves.
-  Release 1.2 is signed off on run 23's release 1.1 database.
+  Release 1.2 is signed off on run 24's release 1.1 database.
 - Specification, interface, design review table and integration notes in
   `doc/`, with the views and how to build them, the clock insertion delays
   and skew, port budgets, reset lengths, scan chains, power, IR drop and the
@@ -161,11 +157,8 @@ and the results are release 1.1's in run 23.
 
 ## Open
 
-- Both releases come from one build folder, but not from one uninterrupted
-  `make signoff`: the ECO's scripts were changed between release 1.1's
-  sign-off and the ECO (run 23 record, section 1).
 - Release 1.1 misses three aims, each after three attempts on the earlier
-  outline (runs 15 to 17) and again in runs 22 and 23:
+  outline (runs 15 to 17) and again in runs 22 to 24:
   - Hold delay cells: 3,561 against fewer than 3,000. The register class
     between clock gates (1,786 cells) follows the 13 ps repair margin at
     global route, which covers the loss from global route to extraction. A
@@ -173,31 +166,32 @@ and the results are release 1.1's in run 23.
     (run 18 record, `runs/18_margin_trial.rst`); the repair ECO does not
     yet use the shift-mode step of `eco/saturated_repair.tcl`.
   - Routed utilization: 61.2% against 60%. It follows the delay cells.
-  - clk skew at SS: 45.4 ps against the 30 ps aim, within the 50 ps limit.
-- Hold at FF is +0.4 ps in release 1.1 of run 23 (+1.1 ps in run 22), the
-  smallest margin of the design; the worst end is
+  - clk skew at SS: 45.8 ps against the 30 ps aim, within the 50 ps limit.
+- Hold at FF is +1.1 ps in release 1.1 of run 24 (as in run 22; +0.4 ps in
+  run 23), the smallest margin of the design; the worst end is
   `g_lane[0].u_lane/horizontal_reference[40]` to `vertical_reference[40]`
   in both modes.
-  Release 1.2 keeps that end at +0.2 ps.
-- Detailed routing did not repeat exactly at the same thread counts: run
-  23 gave run 22's figures to the last digit through global route, but its
-  routed figures differ a little (hold at FF +0.4 against +1.1 ps, wire
-  553,683 against 553,616 um).
-- Release 1.2's clock slew is 58.4 ps against the 60 ps limit (release
-  1.1: 49.8 ps). The ECO reroutes every leaf clock net that gained a new
-  register, with the other wires held, and the worst pin is
-  `u_solve/pixel_control[5]` on the leaf net that took
+  Release 1.2 keeps that end at +1.0 ps.
+- Detailed routing did not always repeat at the same thread counts. Runs
+  22, 23 and 24 agree to the last digit through global route. Runs 22 and
+  24 also routed alike, to the last digit, but run 23's route took another
+  course from its first iteration (hold at FF +0.4 against +1.1 ps, wire
+  553,683 against 553,616 um). The cause was not found.
+- Release 1.2's clock slew is 56.7 ps against the 60 ps limit (release
+  1.1: 50.0 ps; 58.4 ps in run 23). The ECO reroutes every leaf clock net
+  that gained a new register, with the other wires held, and the worst pin
+  is `u_solve/pixel_control[7]` on the leaf net that took
   `pixel_control[21]`. The ECO's route sets no slew margin.
 - The picture of release 1.2 marks the 110 cells of the ECO's first route
-  (`eco/image.tcl` reads the route stage's list), not the 44 that the
+  (`eco/image.tcl` reads the route stage's list), not the 43 that the
   repair after the route added.
 - Release 1.2: sign-off's mutant draw does not fall in the new logic (the
-  draw was the same in runs 19, 20 and 23); 21 hand-built mutants were all
+  draw was the same in runs 19, 20, 23 and 24); 21 hand-built mutants were all
   killed by the patched bench in a scratch build of run 19 that is not
   kept.
 - `hclk` skew: the `hclk` lockup latch, clocked one buffer above its leaf,
-  comes about 30 ps before the other `hclk` sinks at SS (33.5 ps of skew in
-  run 23). No limit covers `hclk` skew, and the integration notes report
+  comes about 30 ps before the other `hclk` sinks at SS (33.6 ps of skew in
+  run 24). No limit covers `hclk` skew, and the integration notes report
   it.
 - Two mutants survive that no port can show (18 and 105 in the sign-off's
   numbering). Mutant 18 drops the reset term of a lane's control clock-gate
@@ -225,6 +219,11 @@ and the results are release 1.1's in run 23.
   the ECO's route and a record run, against the aim of 20 minutes. Global
   placement of about 80,000 cells, mostly on one thread, sets the floor on
   every machine.
+- Region density after timing repair at placement: the corridor reaches
+  55.1% and the pass-through column 58.1% against the 55% limit, which the
+  floorplan check judges at global placement (50.6% and 54.5%, passed;
+  runs 23 and 24, whose placements are equal). The row
+  `region_density_placed` of `signoff/pending` lists it.
 - Static IR drop depends on how the bumps land: within 3% with each bump
   fed along its 16 um pad, over it when fed at one point a bump (run 4:
   VDD 3.78%, VSS 5.81%). The integration notes give both figures.
