@@ -211,12 +211,24 @@ own sign-off of release 1.2:
     SIGNOFF PASS ddb_channel_saturated: 29 passed; not applicable: antenna,
       rebuilt, levels, faults, record
 
-It rewrote release 1.2's rows, which were run 23's (setup 0.013217 ns,
-hold 0.001016 ns, power 105.086 mW, wire 554,631 um). The commit that holds
-both releases' rows also gives the row ``region_density_placed`` of
-``signoff/pending`` the pass-through column's figure beside the
-corridor's; the release runs of both configurations from a clean clone of
-that commit are in the README's status, which names their commit.
+It rewrote release 1.2's rows, which were run 23's, with run 24's (setup
+0.013217 ns, hold 0.001016 ns, power 105.086 mW, wire 554,631 um),
+committed as 0204440. That commit also gives the row
+``region_density_placed`` of ``signoff/pending`` the pass-through column's
+figure beside the corridor's. ``signoff run --release`` of both
+configurations (seven jobs each, side by side) then ran from a clean clone
+of 0204440 from 13:55:45 to 14:26:41 UTC:
+
+::
+
+    SIGNOFF PASS ddb_channel: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+    SIGNOFF PASS ddb_channel_saturated: 30 passed; not applicable: antenna,
+      rebuilt, levels, faults
+
+``bash .ci/run`` was not run by hand on this session's commits, which
+change only documents, run records, ``runs/signoff.csv`` and the text of
+one row of ``signoff/pending``.
 
 5 Not checked
 =============

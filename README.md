@@ -26,8 +26,9 @@ check of both releases passing. `signoff run --record` then wrote both
 releases' rows of `runs/signoff.csv` from run 24's build (SIGNOFF PASS, 28
 passed for release 1.1 and 29 for release 1.2). `signoff run --release` of
 release 1.1 gave SIGNOFF PASS (29 passed) from a clean clone of 7a147d1,
-which holds release 1.1's new rows. The release runs of both releases from
-the commit that holds both releases' rows have not ended at this commit.
+which holds release 1.1's new rows, and `signoff run --release` of both
+releases from a clean clone of 0204440, which holds both releases' rows,
+gave SIGNOFF PASS (29 passed for release 1.1, 30 for release 1.2).
 
 Release 1.1 meets every limit of `signoff/ddb_channel.limits.toml` and
 misses three aims: 3,561 hold delay cells against fewer than 3,000, 61.2%
