@@ -23,7 +23,7 @@ and build folder from 05:10:09. Release 1.1 was up to date and was not run
 again, and the ECO ran from its functional repair on.
 
 The clone lies outside the project's folder, so the sign-off runs of the
-make had no lock to compare (``N/A lock there is no ../shared/lock``). The
+make had no lock to compare, and the lock check read N/A. The
 record and release runs of section 5 ran from clones beside the project and
 passed the lock check.
 
